@@ -1,0 +1,77 @@
+// Six rows of a 16-word line in a register file, read as six column-filter taps.
+module mi_line_buffer #(
+    parameter WIDTH = 36    // one word, two bins
+) (
+    input                  clk,
+    input                  rst_n,
+    input                  start,        // next write is word 0 of row 0
+    input                  write,        // one word of the stream this cycle
+    input  [WIDTH-1:0]     write_data,
+    output [6*WIDTH-1:0]   taps          // rows n-6 to n-1, oldest in the low bits
+);
+
+    // ROW AND WORD POSITION
+    reg [3:0] word_q;
+    reg [5:0] slot_q;      // one-hot, slot of row n, which still holds row n-6
+    reg [5:0] filled_q;    // tap i holds a row of this stream
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_q <= 4'd0;
+            slot_q <= 6'b000001;
+            filled_q <= 6'b000000;
+        end else if (start) begin
+            word_q <= 4'd0;
+            slot_q <= 6'b000001;
+            filled_q <= 6'b000000;
+        end else if (write) begin
+            word_q <= word_q + 4'd1;
+            if (word_q == 4'd15) begin
+                slot_q <= {slot_q[4:0], slot_q[5]};
+                filled_q <= {1'b1, filled_q[5:1]};
+            end
+        end
+    end
+
+    // STORAGE AND WORD READ
+    wire [6*WIDTH-1:0] slot_words;
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot
+            reg [16*WIDTH-1:0] row_q;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    row_q <= {(16*WIDTH){1'b0}};
+                else if (write && slot_q[slot])
+                    row_q[word_q*WIDTH +: WIDTH] <= write_data;
+            end
+
+            assign slot_words[slot*WIDTH +: WIDTH] = row_q[word_q*WIDTH +: WIDTH];
+        end
+    endgenerate
+
+    // ROTATE SLOTS TO TAPS
+    // Tap i is row n-6+i, which sits i slots after the slot of row n.
+    genvar tap;
+    generate
+        for (tap = 0; tap < 6; tap = tap + 1) begin : g_tap
+            wire [5:0] rotated = (slot_q << tap) | (slot_q >> (6 - tap));
+            wire [5:0] select = filled_q[tap] ? rotated : 6'b000000;
+
+            reg [WIDTH-1:0] value;
+            integer         source;
+
+            always @* begin
+                value = {WIDTH{1'b0}};
+                for (source = 0; source < 6; source = source + 1)
+                    if (select[source])
+                        value = value | slot_words[source*WIDTH +: WIDTH];
+            end
+
+            assign taps[tap*WIDTH +: WIDTH] = value;
+        end
+    endgenerate
+
+endmodule
