@@ -1,0 +1,225 @@
+Design review
+=============
+
+The architecture was checked against the requirements by working concrete
+cases through it and recomputing its budgets. Each row below
+is a fault shown by such a case, with the fix now in ``spec.rst`` and
+``interface.rst`` and the run that covers it. Runs named ``+test=NAME`` are
+testbench runs. Nothing has run yet, so every outcome is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - outcome
+   * - R1
+     - After power-up or a core reset, the first histogram pass adds to
+       whatever the macros hold (unknown data, the March background after
+       BIST, or partial counts from an interrupted pass), so the first table
+       and every cost are wrong.
+     - serious
+     - A 256-cycle clear on all eight histogram ports after every core reset
+       and BIST run. TABLE_VALID, and a matching pass without a valid table
+       is refused.
+     - ``+test=resets`` (core reset in mid-pass, then a histogram pass and a
+       rebuild against the model), ``+test=bist`` (a pass right after BIST),
+       netlist runs from a random start state
+     - planned
+   * - R2
+     - On the first beat of a line with D0 = 40, lane 0 selects entry 43,
+       which is not part of the line. With 5-bit buses the pair is counted
+       and the pixel gets real costs instead of 4095.
+     - serious
+     - 6-bit {valid, bin} buses to both lane sets. An invalid pair writes
+       nothing and sets no forwarding match, and an invalid candidate gives
+       4095.
+     - ``+test=linestart`` (priors 0 to 255 on the first beats of short and
+       long lines)
+     - planned
+   * - R3
+     - A toggle pass request left at 1 is cleared by ``ring_rst_n`` or
+       ``rst_n`` alone, and the edge detector starts a pass with reset
+       configuration. A toggle during a rebuild is lost. The BIST toggle
+       fails the same way after TRST.
+     - serious
+     - Four-phase request and acknowledge for pass and BIST. A reset of the
+       requester only withdraws. Configuration is copied on acceptance, and a
+       request waits through a rebuild or clear.
+     - ``+test=handshake`` (each reset alone in each cycle of both
+       handshakes, a request during a rebuild)
+     - planned
+   * - R4
+     - The ``pix_last`` beat is taken at cycle t and its pixel 3 reads the
+       tables until about t + 19, while the rebuild starts writing them near
+       t + 10. With ``cost_ready`` low every waiting lookup reads new data.
+     - serious
+     - The rebuild starts only after the last lookup has read its macro and
+       the last histogram write has landed.
+     - ``+test=onebeat`` (one-beat matching pass with ACCUM and
+       ``cost_ready`` low across ``pix_last``)
+     - planned
+   * - R5
+     - Clears placed behind the gather need 4,032 histogram port operations,
+       504 cycles instead of 256, and the rebuild takes about 1,044 cycles
+       against 974 allowed at COLUMNS = 7.
+     - serious
+     - The gather only reads. The histograms are zeroed behind the later
+       reads, now port B behind the joint pass.
+     - ``+test=hist`` (REBUILD_CYCLES against the limit)
+     - planned
+   * - R6
+     - In shift mode a falling-edge flop at the end of chain 7 launches
+       ``scan_out[7]`` at 50 ns, arriving at about 51.2 ns against 47 ns
+       required. A rising-to-falling junction also passes a bit in half a
+       cycle, so the chain reads one bit short.
+     - serious
+     - Falling-edge flops at the head of chain 7, and the input delay of
+       ``scan_in[7]`` referred to the falling edge.
+     - scan shift simulation of chain 7 on the final netlist, shift-mode
+       sign-off
+     - planned
+   * - R7
+     - Shifting 0101 into chain 0 puts a 0 on the second stage of the
+       ``rst_n`` synchronizer, which clears every core flop in mid-shift.
+       Chains 6 and 7 fail the same way.
+     - serious
+     - ``reset_sync`` passes its pin through while ``scan_mode`` is 1, and
+       the shift mode holds the reset pins inactive.
+     - scan shift simulation of every chain, alternating and random
+       patterns
+     - planned
+   * - R8
+     - BIST started from idle finds the macro and comparator clock gates
+       closed, so all 20 macros fail.
+     - serious
+     - The BIST busy signal opens every clock gate that BIST needs.
+     - ``+test=bist`` from idle through the TAP, on RTL and the final
+       netlist, with one macro made to fail
+     - planned
+   * - R9
+     - Four 416.64 um macros and their gaps fill the table zone, so the
+       channels do not open east. The north channel lies at least 694 um
+       from a mid-edge FIFO behind a macro row, and about 120 tracks cross
+       the gaps against about 210 nets a channel.
+     - serious
+     - A 100 um east strip with a register bank at each channel's east
+       mouth, the FIFO and cost pins in its middle, and all select and
+       table-write traffic entering at the west mouths.
+     - placed and globally routed layout without overflow, congestion map
+       in runs/, cost-port timing at the slow corner
+     - planned
+   * - R10
+     - A cost pass reads 16 macros a cycle (about 576 pJ), while a rebuild
+       writes all 16 a cycle and works the histograms (about 755 pJ), so
+       drop checked at the cost pass alone could miss the peak.
+     - serious
+     - A sustained-rebuild workload as well, with drop and density checked
+       at each workload's own power.
+     - ``+test=rebuild_loop`` power and drop run beside the
+       ``+test=workload`` one
+     - planned
+   * - R11
+     - Each flop grows by 16.33 um2 in the scan swap, 0.53 points per 1,000
+       flops, so 16,000 to 26,000 flops start at 70 to 76% instead of 62%.
+     - serious
+     - The outline is solved with every flop as its scan version, and
+       utilization is measured after the swap.
+     - floorplan check in CI
+     - planned
+   * - R12
+     - The macro-input hold was thought to grow with an early macro clock,
+       which in fact eases it. Up to 1.4 ns of macro hold remains at the
+       slow corner.
+     - minor
+     - A delay cell on each macro input, with the macro clock early.
+     - hold sign-off at both corners
+     - planned
+   * - R13
+     - The 3:1 forwarding mux is enough only while the incrementer's
+       register drives ``B_DIN``. Another register on the write path adds a
+       fourth unseen write.
+     - minor
+     - ``wr_q`` drives ``B_DIN`` directly, stated as a rule of the lane.
+     - ``+test=repeat``
+     - planned
+   * - R14
+     - The port budgets left out the 3% uncertainty.
+     - minor
+     - 4.36 ns in and 3.96 ns out.
+     - port budgets in sign-off at the slow corner
+     - planned
+   * - R15
+     - The window-to-lane routes are 2.6 to 3.1 mm, not 1.8 mm, and do not
+       fit one cycle.
+     - minor
+     - Register stages on the way and at each channel's west mouth.
+     - slow-corner timing after routing
+     - planned
+   * - S1
+     - Pairs 0 and 3 hit word X, and pairs 1 and 2 other words. Pair 3 reads
+       at the edge where pair 0 writes, so its data is undefined, and a lane
+       that forwards only two writes corrupts both counts of X. Constant and
+       alternating images still pass.
+     - serious
+     - Forwarding from all three unseen writes, with the choice between the
+       older two made a cycle early into ``older_q`` so that the loop keeps
+       its 3:1 mux.
+     - ``+test=repeat`` (repeats at distances 1, 2 and 3 against the model,
+       with unknown data returned on a same-edge read)
+     - planned
+   * - S2
+     - A pass request waits during a rebuild and ``rst_n`` is pulsed alone.
+       The core waits to see the request low and the ring holds it high, so
+       no pass can start again. A request raised during the reset, or a
+       reset before the ring samples the acknowledge, hangs the same way,
+       and so does the BIST request.
+     - serious
+     - After the synchronizers refill, a request already high is
+       acknowledged without running (ABORTED for a pass), and the
+       acknowledge drops when the request falls.
+     - ``+test=resets`` and ``+test=handshake`` (core reset with each
+       request up, in each of the three cases)
+     - planned
+   * - S3
+     - ``ring_rst_n`` falls as a matching request reaches the core's
+       synchronizer. Request and configuration clear at once, but the
+       synchronizer shows the request for two more edges, and the core copies
+       zero or changing configuration and runs the wrong pass.
+     - serious
+     - The configuration is copied first, and the request is accepted only
+       if still high four cycles later. Else the copy is discarded.
+     - ``+test=handshake`` (ring reset in each cycle of the request
+       crossing)
+     - planned
+   * - S4
+     - With TCK stopped, a TRST pulse is followed by TMS = 0, 1, 0, 0 to reach
+       Shift-DR. A release synchronizer keeps the TAP in reset through two
+       edges, so it stops in Run-Test/Idle while the other TAPs on the same
+       TMS are in Shift-DR.
+     - serious
+     - TRST resets the TAP directly, and TMS is at 1 while TRST rises.
+     - ``+test=resets`` (TRST with TCK stopped, then IDCODE read with no
+       TMS-high preamble)
+     - planned
+   * - S5
+     - The gather's row filter writes 72 bits a cycle into table-macro
+       scratch over a 32-bit broadcast, 576 cycles. With the column filter
+       and a table write that cannot share the single ports, the rebuild
+       takes at least 1,259 cycles against 1,081 at six columns, and the
+       108 bits a cycle back cannot cross a pair-row.
+     - serious
+     - No scratch in the table macros. The engine reads the histogram
+       copies twice, keeps its line buffers in flops, writes the table
+       during the joint pass and zeroes the histograms behind it, in 864
+       plus its pipeline cycles for every COLUMNS.
+     - ``+test=hist`` (REBUILD_CYCLES against the limit),
+       ``+test=rebuild_loop``
+     - planned
+
+The engine schedule adopted for S5 changes the architecture and has not yet
+been checked in the same way.

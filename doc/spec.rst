@@ -1,0 +1,838 @@
+Elko-MIC specification
+======================
+
+Elko-MIC is the mutual-information matching cost unit of the stereo processor
+in an aerial survey camera. It takes quantized left and right pixels with a
+prior disparity for each left pixel. It counts a joint histogram of left bins
+against disparity-warped right bins, and between passes it rebuilds a
+1,024-entry cost table from that histogram. In a matching pass it looks up 64
+candidate costs for every left pixel. The block is one flat level, ``elko_mic``,
+in IHP SG13G2 at 130 MHz. It has about 105,000 standard cells and 20 SRAM
+macros.
+
+What is seen at the ports and registers (packing, handshakes, register map,
+TAP instructions and the outcome of colliding requests) is specified in
+``interface.rst``. This document covers the design behind it.
+
+
+Operation
+---------
+
+The core is driven by the pass sequencer ``pass_ctrl``. A pass is requested
+through the register ring and ends on the input beat that carries
+``pix_last``. The core does the following.
+
+Histogram pass
+   The core takes one input beat (four pixel pairs) every cycle. Each of the
+   four histogram lanes adds one pair to its own copy of the 32 x 32 joint
+   histogram.
+
+Matching pass
+   The core takes one beat every 16 cycles in steady state. For each of its four left pixels
+   the sixteen cost lanes return sixteen consecutive candidates a cycle, so a
+   pixel leaves as four 192-bit cost beats. When CONTROL.ACCUM is set, the
+   beat's pairs are also added to the histograms for the next table.
+
+Clear
+   After every core reset and after every BIST run, all four histogram copies
+   are written to zero, port A covering words 0 to 255 and port B words 256
+   to 511, in 256 cycles. The table is then invalid until the next rebuild.
+
+Rebuild
+   After a pass that accumulated (every histogram pass, and a matching pass
+   with ACCUM), the sequencer waits until the last lookup has read its table
+   macro and the last histogram write has landed. The entropy engine then
+   builds the new table, writes it into all sixteen table macros and leaves
+   the histograms at zero. A histogram therefore holds only the counts of the
+   last accumulating pass.
+
+Idle
+   No pass, rebuild, clear or BIST is running. ``clk`` and ``ring_clk`` keep
+   running (the chip never stops the core clock), and ``jtag_tck`` is
+   normally stopped. Every unit clock gate is closed, except that ``cost_out`` stays
+   clocked while it still holds cost beats. ``pass_ctrl`` is not gated, and
+   the ring and TAP domains have no gates.
+
+The sequencer states are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - state
+     - activity
+     - next
+   * - RESET-CLEAR
+     - clear after a core reset
+     - IDLE after 256 cycles
+   * - IDLE
+     - waits for a request, BIST first
+     - BIST, HIST_PASS or MATCH_PASS
+   * - HIST_PASS
+     - one beat a cycle into the histograms
+     - DRAIN on the ``pix_last`` beat
+   * - MATCH_PASS
+     - one beat per 16 slots, lookups, optional accumulation
+     - DRAIN on the ``pix_last`` beat
+   * - DRAIN
+     - last lookups and histogram writes complete
+     - REBUILD if the pass accumulated, else IDLE
+   * - REBUILD
+     - entropy engine
+     - IDLE, table valid
+   * - BIST
+     - March test of all 20 macros
+     - BIST-CLEAR
+   * - BIST-CLEAR
+     - clear after BIST
+     - IDLE after 256 cycles, table invalid
+
+A request is accepted only in IDLE, so a request made during a pass, a
+rebuild, a clear or a BIST run waits. The core copies the pass configuration
+(mode, accumulate, offset, shift) into its own registers when it accepts the
+request, and the running pass uses only that copy. A matching pass requested
+while the table is invalid is acknowledged and refused, and nothing runs.
+At the start of every pass the window's valid bits are cleared.
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 7.692 ns (130 MHz)
+     - datapath, engine, macros, BIST, pass sequencer
+   * - ``ring_clk``
+     - 50 ns (20 MHz)
+     - ring node, configuration and status registers
+   * - ``jtag_tck``
+     - 100 ns (10 MHz)
+     - TAP controller and its data registers
+
+The three clocks are asynchronous to each other. SDC clock names equal the
+port names. Setup uncertainty is 3% of each period and hold uncertainty is
+50 ps, with 5% early and late OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - ``jtag_tck``
+     - held constant
+   * - ``func``
+     - 7.692 ns
+     - 50 ns
+     - 100 ns
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+   * - ``bist``
+     - 7.692 ns
+     - 50 ns
+     - 100 ns
+     - as ``func``, and every macro wrapper's ``bist_sel`` = 1
+   * - ``shift``
+     - 100 ns
+     - 100 ns
+     - 100 ns
+     - ``scan_mode`` = 1, ``scan_en`` = 1, the three reset pins inactive
+
+Resets
+~~~~~~
+
+Each domain has its own active-low reset pin, asserted asynchronously.
+``rst_n`` and ``ring_rst_n`` are released through a two-stage ``reset_sync``
+on their own clock. ``jtag_trst_n`` resets the TAP domain directly, without a
+release synchronizer, because IEEE 1149.1 requires the TAP to leave
+Test-Logic-Reset on the first rising edge of TCK that sees TMS at 0 after
+TRST rises. The host keeps TMS at 1 while TRST rises.
+
+A reset clears only its own domain. Because assertion is asynchronous, every
+flop of the domain clears at once, and the minimum length only has to cover
+the release and the handshakes that the reset must clear. The testbench
+applies exactly these lengths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - reset
+     - minimum length
+     - effect of this reset alone
+   * - ``rst_n``
+     - 4 ``clk`` periods, ``clk`` running
+     - The pass, rebuild or BIST in progress is lost, and so are the cost beats
+       in ``cost_out``. ``pix_ready`` and ``cost_valid`` are 0 from the
+       assertion until the clear that follows the release has ended. The
+       macros keep their contents, the clear zeroes the histograms and the
+       table becomes invalid. STATUS (PASS_COUNT included), REBUILD_CYCLES and
+       the BIST result restart from zero. Ring and TAP registers keep their
+       values.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` periods, ``ring_clk`` running
+     - CONTROL, OFFSET and SHIFT return to 0, which withdraws a pending pass
+       request. The packet byte counter restarts, bytes in flight are dropped
+       and ``ring_out_valid`` is 0. STATUS and REBUILD_CYCLES read 0 until the
+       first snapshot after the release. A pass that the core has already
+       accepted runs to its end with its own copy of the configuration.
+   * - ``jtag_trst_n``
+     - 100 ns, ``jtag_tck`` may be stopped
+     - The TAP enters Test-Logic-Reset with IDCODE selected and ``jtag_tdo``
+       at 0. A BIST request not yet accepted is withdrawn. A BIST run that
+       the core has accepted continues, and its result is kept.
+
+The lengths are set by the handshakes. A withdrawn request must be seen low
+by the core, and the core must drop its acknowledge, before the requesting
+side samples the acknowledge again. That takes about three ``clk`` periods
+(23 ns), well inside the 200 ns of a ring reset and the 100 ns of a TRST
+pulse. The acknowledge synchronizer on the requesting side is itself held at
+0 during that time. Four ``clk`` periods let the core's reset synchronizer
+see the asserted level on at least two edges.
+
+Crossings
+~~~~~~~~~
+
+Every crossing synchronizes one control bit with ``sync_bit`` (flops
+``stage1_q`` and ``stage2_q``). Multi-bit data crosses only while it is held
+stable behind a synchronized qualifier. Requests are four-phase level
+handshakes and never toggles, because a toggle flop reset on one side alone
+reads as a new request on the other.
+
+After its own reset, the core judges a request only once the reset and
+request synchronizers have refilled. A request already high at that point was
+made before the reset. The core acknowledges it without running it, drops the
+acknowledge when the request falls, and takes later requests only after it
+has seen the request low. This keeps a core reset from deadlocking a request
+that the requesting side still holds.
+
+On every accepted request the core copies the configuration, and it accepts
+only if the synchronized request is still high four ``clk`` cycles later. Else
+the copy is discarded. A ring reset clears the request and the configuration
+at once while the synchronizer still shows the request for up to two more
+edges, and the four-cycle check discards a copy taken in that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - crossing
+     - mechanism
+     - requesting or sending side reset mid-transfer
+     - receiving side reset mid-transfer
+   * - pass request, ring to core
+     - CONTROL.REQ and ACK, four-phase
+     - Ring reset withdraws the request. Before acceptance, nothing runs. After
+       acceptance, the pass runs with its copy, and the core drops ACK when it
+       sees REQ low.
+     - A REQ still high after a core reset is acknowledged without running,
+       and STATUS.ABORTED is set. The ring then clears REQ.
+   * - BIST request, TAP to core
+     - ``bist_req`` and ``bist_ack``, four-phase
+     - TRST withdraws the request. A run already accepted continues.
+     - A request still high after a core reset is acknowledged without
+       running. The TAP drops it, and MBIST_STATUS stays at zero.
+   * - configuration, ring to core
+     - held stable while REQ is 1, copied on acceptance
+     - covered by the four-cycle check above
+     - a core reset loses the copy, and the next accepted request copies again
+   * - status snapshot, core to ring
+     - SNAP_REQ and SNAP_ACK loop, hold register in the core
+     - Ring reset clears STATUS and REBUILD_CYCLES and restarts the loop.
+     - Core reset clears the hold register and SNAP_ACK, and the loop resumes.
+       A snapshot that the ring takes within two ``ring_clk`` periods of the
+       reset can mix the old status with zeros. The next one is correct.
+   * - BIST result, core to TAP
+     - DONE and FAIL held by the core, captured behind synchronized DONE
+     - TRST leaves the result in the core untouched.
+     - Core reset clears DONE and FAIL. A capture within two ``jtag_tck``
+       periods after the reset is not valid (synchronized DONE can still be
+       1 while FAIL already reads 0).
+
+Wrappers
+~~~~~~~~
+
+Synchronizers, reset synchronizers and clock gates stand behind wrapper
+modules. ``sync_bit`` has ports ``clk``, ``rst_n``, ``d`` and ``q``.
+``reset_sync`` has ``clk``, ``rst_n_in``, ``scan_mode`` and ``rst_n_out``, and
+passes the pin straight through while ``scan_mode`` is 1. ``clock_gate`` has
+``clk_in``, ``enable``, ``test_enable`` and ``clk_out`` and contains one
+``sg13g2_slgcp_1``.
+
+
+Units and pipeline
+------------------
+
+One module per file. Instance names are the ones that the floorplan scripts
+query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - module
+     - instance
+     - function
+   * - ``pix_in``
+     - ``u_pix_in``
+     - input register and quantizer of the eight pixels of a beat
+   * - ``bin_window``
+     - ``u_window``
+     - 260 right bins with valid bits, shifted four per accepted beat
+   * - ``hist_select``
+     - ``u_hist_select``
+     - one warped right bin and its valid bit per histogram lane
+   * - ``hist_lane``
+     - ``u_hist[0..3]``
+     - read-modify-write of one histogram copy
+   * - ``cost_select``
+     - ``u_cost_select``
+     - sixteen candidates per lookup slot, carried to the channel mouths
+   * - ``cost_lane``
+     - ``u_cost[0..15]``
+     - one lookup a cycle in its own table copy
+   * - ``cost_out``
+     - ``u_cost_out``
+     - mouth registers and the credit-based output FIFO
+   * - ``mi_engine``, ``mi_column``
+     - ``u_engine``, ``u_engine.u_column[c]``
+     - rebuild of the cost table
+   * - ``pass_ctrl``
+     - ``u_pass``
+     - sequencer, crossings on the core side, clear, lookup slots, clock enables
+   * - ``ring_node``, ``ring_regs``
+     - ``u_ring``, ``u_ring.u_regs``
+     - ring packet node, configuration and status registers
+   * - ``jtag_tap``
+     - ``u_tap``
+     - TAP controller, IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS
+   * - ``mbist_ctrl``
+     - ``u_mbist``
+     - March C- sequencer for all 20 macros
+   * - ``sram_2p_512x32``, ``sram_1p_512x32``
+     - ``u_hist[i].u_ram``, ``u_cost[j].u_ram``
+     - macro wrappers with the BIST input mux and comparator
+
+Every macro wrapper registers read data straight off the macro pins, with no
+logic in between. An address presented in cycle t is latched by the macro at
+the end of t, and its data is in the read-data register during t + 2. A write
+in cycle t lands at the end of t. A read and a write of the same word at the
+same edge return undefined data in both halves.
+
+Input and window
+~~~~~~~~~~~~~~~~
+
+``pix_in`` registers the beat with only the accept gate between the pins and
+its flops, then quantizes the eight pixels. The window holds 260 entries of
+{valid, bin}. Entry 0 is the newest right pixel, and each accepted beat shifts
+it by four. The window needs 260 entries because pixel 0 of a beat sits three
+entries behind the newest right pixel and must still see 256 right bins. A
+candidate index never passes entry 258.
+
+The selectors sit beside the window, and only narrow buses leave them: four
+6-bit {valid, bin} values to the histogram lanes, and sixteen 6-bit values
+with the 5-bit left bin to the cost lanes. This keeps the 256-entry fan-out
+out of the middle of the die.
+
+``hist_select`` picks one entry per lane in a pipelined 260:1 selection.
+Its result must equal a selection from the window as the beat left it, even
+though in a histogram pass the next beat shifts the window at the following
+edge. ``cost_select`` keeps each pixel's 64-entry slice and feeds sixteen
+entries a slot through a coarse and a fine shift, then carries them in
+register stages to the west mouth of each table channel (lanes 0 to 7 north,
+8 to 15 south).
+
+Histogram lane
+~~~~~~~~~~~~~~
+
+Each lane owns one two-port macro. Port A reads and port B writes. A pair's
+word is {L, R[4:1]} and its half is R[0].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - pair p
+   * - c0
+     - pair in the lane input register, ``A_ADDR`` = word, ``A_REN`` = valid.
+       The macro latches at the end of c0.
+   * - c1
+     - read data appears and is registered at the pins into ``rd_q``
+   * - c2
+     - word = the newest matching one of the three unseen writes, else
+       ``rd_q``. The half is incremented with saturation at 65,535 and the
+       whole word is registered into ``wr_q``.
+   * - c3
+     - ``wr_q`` drives ``B_DIN`` directly, ``B_ADDR`` = word, ``B_WEN`` =
+       valid. The macro writes at the end of c3.
+
+A read does not see a write at its own edge or later, so pair p misses the
+writes of pairs p-1, p-2 and p-3, and the oldest of them leaves its read data
+undefined. Forwarding is by word, because such a read returns undefined data
+in both halves. The word-address compares and the choice between p-2 and p-3
+are made a cycle early into one register (``older_q``), so the one-cycle loop
+holds only a 3:1 word mux (``wr_q``, ``older_q``, ``rd_q``) and a 16-bit
+saturating incrementer. This holds only while ``wr_q`` drives ``B_DIN`` with
+nothing in between. Another register on the write path adds a fourth unseen
+write. An invalid pair writes nothing and sets no match.
+
+While the engine owns a lane, both ports' controls come from the engine and
+both ports' read-data registers go back to it. While ``bist_sel`` is 1 the
+wrapper's inputs come from the BIST bus.
+
+Cost lane and output
+~~~~~~~~~~~~~~~~~~~~
+
+Each cost lane owns one single-port macro holding a full table copy. Entry
+(l, r) is word {l, r[4:1]}, half r[0], with the 12-bit cost in [11:0] or
+[27:16] and the other bits written 0. The address register, the macro, the
+read-data register at the pins and the 12-bit cost register follow each other
+on consecutive edges. An invalid candidate reads nothing and loads 4095 into
+the cost register.
+
+Costs leave each channel at its east mouth into a register bank of
+``cost_out``, then enter the FIFO at the middle of the east strip. The cost
+pins are driven only by output registers on the FIFO side. A lookup slot
+starts only with a credit from ``cost_out``, and the credits equal the FIFO
+capacity, so ``cost_ready`` low stops the lookups and never stalls a macro
+read in flight.
+
+Pass sequencer
+~~~~~~~~~~~~~~
+
+In a matching pass ``pass_ctrl`` starts sixteen lookup slots per beat in the
+order pixel 0 beats 0 to 3, pixel 1 beats 0 to 3, and so on. It takes the
+next beat while the last slots of the current one are still starting, so that
+with ``cost_ready`` held high one cost beat leaves every cycle. DRAIN ends a
+fixed count of cycles after the last started slot or the ``pix_last`` beat,
+a count that covers the lookup pipeline and the histogram pipeline.
+The unit clock enables are registered from the next state, so each is high
+in every cycle whose closing edge its unit needs. The table and histogram
+gates stay open for a few cycles after a rebuild to let the table writes in
+the broadcast stages land.
+
+
+Entropy engine
+--------------
+
+The engine reads the four histogram copies, smooths, takes logs and writes
+the 1,024-entry table. Its arithmetic is exact, and the reference model
+follows it bit for bit.
+
+Arithmetic
+~~~~~~~~~~
+
+S(l, r) is the sum of the four copies. The filter weights are
+w = [1, 6, 15, 20, 15, 6, 1] (sum 64), and every filter pads out-of-range
+neighbours with 0.
+
+1. Gather. ML(l) is the sum of S(l, r) over r, MR(r) the sum over l, and N
+   the sum of all S.
+2. Marginal step, for M in {ML, MR}:
+
+   - FM(x) = sum over k of w_k M(x + k - 3)
+   - LM(x) = LOG(FM(x))
+   - HM(x) = (sum over k of w_k LM(x + k - 3) + 32) >> 6, giving HL from ML
+     and HR from MR
+   - LN = LOG(N)
+
+3. Joint pass:
+
+   - C1(l, r) = sum over k of w_k S(l + k - 3, r)
+   - F2(l, r) = sum over k of w_k C1(l, r + k - 3)
+   - LJ(l, r) = LOG(F2(l, r))
+   - C3(l, r) = sum over k of w_k LJ(l + k - 3, r)
+   - HJ(l, r) = (sum over k of w_k C3(l, r + k - 3) + 2048) >> 12
+   - cost(l, r) = clamp(2048 + HL(l) + HR(r) - HJ(l, r) - LN, 0, 4095)
+
+LOG(x) treats 0 as 1. With e the index of the leading one and f the five
+bits below it (zero-filled on the right when e < 5), LOG(x) = 64 e + LUT[f],
+where LUT[i] = round(64 log2(1 + i/32)), rounding halves up. The table is:
+
+   0, 3, 6, 8, 11, 13, 16, 18, 21, 23, 25, 27, 29, 31, 34, 35,
+   37, 39, 41, 43, 45, 47, 48, 50, 52, 53, 55, 56, 58, 60, 61, 63
+
+So one LSB of a log is 1/64 bit, and the cost is 2048 plus 64 log2 of
+p(l) p(r) / p(l, r) after smoothing. The filter scales cancel, because the
+joint result carries 64 x 64 and each marginal 64. The widths follow from
+the largest count of 65,535 per copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 26 14
+
+   * - value
+     - bound
+     - largest
+     - bits
+   * - copy count
+     - 65,535
+     - saturating
+     - 16
+   * - S
+     - 4 x 65,535
+     - 262,140
+     - 18
+   * - ML, MR
+     - 32 x 262,140
+     - 8,388,480
+     - 23
+   * - N
+     - 1,024 x 262,140
+     - 268,431,360
+     - 28
+   * - FM
+     - 64 x 8,388,480
+     - 536,862,720
+     - 29
+   * - C1
+     - 64 x 262,140
+     - 16,776,960
+     - 24
+   * - F2
+     - 64 x 16,776,960
+     - 1,073,725,440
+     - 30
+   * - LN, LM, LJ
+     - LOG of 28, 29 and 30 bits
+     - 1,791, 1,855, 1,919
+     - 11
+   * - HL, HR
+     - (64 x 1,855 + 32) >> 6
+     - 1,855
+     - 11
+   * - C3
+     - 64 x 1,919
+     - 122,816
+     - 17
+   * - HJ sum
+     - 64 x 122,816 + 2,048
+     - 7,862,272
+     - 23
+   * - HJ
+     - sum >> 12
+     - 1,919
+     - 11
+   * - cost before clamp
+     - 2,048 - 1,919 - 1,791 to 2,048 + 2 x 1,855
+     - -1,662 to 5,758
+     - 14, signed
+
+A seven-tap sum of 24-bit words does not fit one 7.692 ns stage, so every
+filter adds the symmetric pairs first (w0 = w6, w1 = w5, w2 = w4), forms the
+weights by shifts and adds, and is split over at least two register stages.
+The line buffers (six rows of S and six rows of LJ, 3,456 and 2,112 flops)
+are register files with write enables, not shift registers. COLUMNS
+(parameter, default 6, accepted 3 to 7) is the number of marginal bins a
+cycle in the marginal step, one ``mi_column`` filter and log unit each, and
+it can be read at ring register COLUMNS.
+
+Schedule and rebuild time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memory ports set the schedule.
+
+- Gather, 256 cycles. All eight histogram ports read, port A word 2t and
+  port B word 2t + 1 of every copy in cycle t, giving four bins of S a
+  cycle. 2,048 words over eight ports cannot take fewer cycles.
+- Marginal step. It needs the complete marginals, so it follows the gather,
+  with ceil(64 / COLUMNS) groups a sweep over both marginals (22 at
+  COLUMNS = 3). It runs while the joint pass fills its line buffers and ends
+  long before the first combine.
+- Joint pass, 512 cycles of reads. Port A of every copy reads one word a
+  cycle, giving two bins of S a cycle in row-major order. Port B writes zero
+  to each word one cycle after port A has read it (never in the same cycle),
+  so the copies are zero when the rebuild ends.
+- Table write, 512 cycles. Each table macro takes one word a cycle, and all
+  sixteen are written by one broadcast. Output row l needs LJ of row l + 3
+  and so S of row l + 6, so the first write follows the first joint read by
+  six rows (96 cycles) plus the pipeline. Zero rows after row 31 flush the
+  column filters.
+
+The rebuild takes 256 + 96 + 512 cycles plus the engine's pipeline latency P,
+that is 864 + P cycles for every COLUMNS. P covers the read latency, the
+filter, log and combine stages and the TBL_STAGES broadcast registers. The
+limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,081 at COLUMNS = 6
+and 973 at COLUMNS = 7, so P must stay at or below 109 cycles.
+REBUILD_CYCLES reports the length of the last rebuild (the cycles the
+sequencer spends in REBUILD), and the testbench holds it to the limit.
+
+We chose this schedule over one that kept filter rows in the table macros as
+scratch. The gather makes four 18-bit sums a cycle, 72 bits, which do not fit
+the 32-bit table broadcast (1,024 x 18 / 32 = 576 cycles of gather), and the
+table write cannot share the single ports with scratch reads. That schedule
+came to at least 1,259 cycles against 1,081 allowed at six columns. The
+histogram macros are now the only memory that the engine reads, and the
+table macros are only written during a rebuild. COLUMNS no longer sets the
+rebuild time, only the width of the marginal step.
+
+
+Memory BIST
+-----------
+
+``mbist_ctrl`` runs March C- on all 20 macros in parallel:
+
+   {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0);
+   up or down (r0)}
+
+Here 0 is the word 0x00000000 and 1 is 0xFFFFFFFF, with byte masks all ones.
+The two-port macros are written on port B and read on port A, and the last
+element reads on port B as well. The single-port macros use their one port.
+A run is 10 operations per word over 512 words, 5,120 cycles, plus a short
+setup and the drain of the last compares. A clear of 256 cycles follows, and
+the table is invalid afterwards.
+
+The sequencer drives one broadcast bus, registered on its way to the 20
+wrappers (``BUS_STAGES``, default 1). Each wrapper muxes the bus onto the
+macro's functional pins, so BIST covers the same pins and paths as the
+function. Each macro's read-data register feeds a comparator beside it, and a
+mismatch sets that macro's sticky fail bit. The macros' own BIST ports are
+tied off (``*_BIST_EN`` = 0), and ``A_DLY`` and ``B_DLY`` are tied to 1 as the
+macro datasheet requires. ``busy`` from the sequencer opens every clock gate
+that BIST needs, so a run works from idle. A run is started and read through
+the TAP (see ``interface.rst``), following the scheme in *基于JTAG的MBIST设计实现*
+(MBIST design based on JTAG), section 2.
+
+
+Scan
+----
+
+The design is full scan, as described in *可测性设计* (Design for
+testability), section 三 (scan design of sequential circuits). Flops are
+swapped to ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location
+after the first global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - contents
+   * - 0 to 5
+     - ``clk``
+     - core flops, balanced by count
+   * - 6
+     - ``ring_clk``
+     - ring node and registers
+   * - 7
+     - ``jtag_tck``
+     - TAP, falling-edge flops first
+
+No chain mixes clocks, so none needs a lockup latch. The falling-edge flops
+(the TDO flop among them) sit at the head of chain 7, because a
+rising-to-falling junction passes a bit through in half a cycle and shortens
+the chain, while falling-to-rising is safe. The input delay of ``scan_in[7]``
+is referred to the falling edge.
+
+Each ``reset_sync`` passes its pin straight through while ``scan_mode`` is 1,
+and the shift mode holds the three reset pins inactive. Otherwise a 0 shifted
+into a synchronizer's second stage would reset its whole domain in mid-shift.
+The two stages of every ``sync_bit`` stay adjacent in their chain, and no
+chain ends on a first stage. Clock gates are ``sg13g2_slgcp_1`` with their
+test enable on ``scan_en``. A scan shift simulation passes alternating and
+random patterns through every chain of the final netlist.
+
+
+Floorplan
+---------
+
+Data flows west to east: pixels enter on the west edge, costs leave on the
+east edge, and ring, TAP, scan, ``clk`` and ``rst_n`` are on the south edge.
+
+Sizes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - item
+     - derivation
+     - area
+   * - 4 ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 4 x 685.49 x 219.77 um
+     - 0.603 mm2
+   * - 16 ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 16 x 416.64 x 191.34 um
+     - 1.276 mm2
+   * - macros
+     -
+     - 1.878 mm2
+   * - halos of 10 um around every macro
+     - 4 x 0.0185 + 16 x 0.0126 mm2
+     - 0.275 mm2
+   * - standard cells at the floorplan, unscanned
+     - estimate
+     - 1.9 mm2
+   * - scan growth
+     - 20,000 flops x 16.33 um2
+     - 0.327 mm2
+   * - rows at 62% utilization
+     - (1.9 + 0.327) / 0.62
+     - 3.59 mm2
+   * - core
+     - 3.59 + 1.878 + 0.275
+     - 5.75 mm2
+
+Every flop is counted as its scan version, because ``sg13g2_sdfrbp_1`` is
+16.33 um2 larger than ``sg13g2_dfrbp_1``, which is 0.53 points of
+utilization per 1,000 flops. At 3:2 the core is 2,940 x 1,960 um, and the die
+adds a 20 um margin for the core ring (2,980 x 2,000 um). At RTL freeze the
+outline is solved again from the synthesized cell area and flop count and
+then fixed, and CI measures the utilization of the placed design after the
+scan swap against 62%.
+
+Zones
+~~~~~
+
+Macros are placed by script from the unit instance names, in R0 and MX only,
+on the manufacturing grid. Their pins are on the bottom edge in Metal2 and
+their supply on Metal4, and a macro row blocks Metal1 to Metal4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - zone
+     - x (um)
+     - contents
+   * - west
+     - 0 to 700
+     - H0 (R0, flush north) above H1 (MX) and H2 (R0) above H3 (MX, flush
+       south). Each pair faces a 100 um channel that holds its two lanes.
+       The 860 um between the pairs holds ``pix_in``, the window and both
+       selectors beside the pixel pins.
+   * - centre
+     - 700 to about 1,115
+     - engine gather stage, ``pass_ctrl``, ``mbist_ctrl``, ring node and TAP,
+       with the south pins along this stretch
+   * - table block
+     - about 1,115 to 2,840
+     - four macro columns 12 um apart (1,702.56 um). Two pair-rows, one flush
+       north and one flush south, each an R0 row over an MX row facing a
+       90 um channel that holds eight cost lanes. The engine's columns and
+       line buffers fill the band of about 990 um between the pair-rows.
+   * - east strip
+     - about 2,840 to 2,940
+     - ``cost_out``, a register bank at each channel's east mouth and the FIFO
+       in the middle beside the cost pins
+
+Nothing crosses a pair-row, because only about 120 vertical tracks fit the
+gaps against about 210 nets per channel. The select bus and the engine's
+table writes enter each channel at its west mouth, and costs leave at its
+east mouth. The 383 pins fit easily: 132 on the west edge, 206 on the east
+edge and 45 on the south edge.
+
+
+Power
+-----
+
+Supply is 1.2 V on VDD and VSS. The chip's trunks land on five TopMetal2 taps
+per rail, each tap a VDD and a VSS landing side by side. These landings are
+the block's power pins and the sources for the drop analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - taps at x (W = die width)
+     - at W = 2,980 um
+   * - north
+     - W/6, W/2, 5W/6
+     - 497, 1,490, 2,483 um
+   * - south
+     - W/3, 2W/3
+     - 993, 1,987 um
+
+The grid uses Metal5, TopMetal1 and TopMetal2, and signals stay on Metal1 to
+Metal5.
+
+- Metal1 follow-pin rails, tied by via stacks to vertical TopMetal1 straps.
+- Horizontal TopMetal2 straps, and a TopMetal1 and TopMetal2 core ring that
+  carries the taps.
+- Horizontal Metal5 straps over every macro, crossing its Metal4 ``VDD!``,
+  ``VDDARRAY!`` and ``VSS!`` pins and tied up to TopMetal1.
+
+Static drop must stay within 2% of 1.2 V per rail, and current density within
+70% of the DC limit, at 1.25 times the peak power. Both scale linearly with
+current, so at a workload's own power the limits are 1.6% (19.2 mV) and 56%.
+The cost pass reads sixteen table macros a cycle, while a rebuild writes all
+sixteen every cycle and reads and clears the histograms with the engine
+running, so the rebuild may draw more. We measure both from sustained
+testbench runs (``+test=workload`` and ``+test=rebuild_loop``) and hold each
+to 1.6% and 56% at its own power. The limits apply from the tap landings
+inward, and the chip's own drop up to the landings adds to them. The current
+at each tap is reported for the chip owner.
+
+Idle standard-cell power, with ``clk`` and ``ring_clk`` running, must be at
+most 15% of the cost pass's standard-cell power, measured from testbench
+activity (``+test=idle``). To meet this the unit clock gates sit near the
+root of the tree, and the idle tree stops at them.
+
+
+Clock tree
+----------
+
+The ``clk`` pin is at the south edge in the middle of the centre zone. A trunk
+runs to the middle of the die, and the unit clock gates sit at their units'
+centroids. The 20 macro clock pins are balanced a few hundred picoseconds
+ahead of their read-data flops, which gives the read path its margin and also
+eases hold at the macro inputs. ``ring_clk`` and ``jtag_tck`` have small
+trees of their own beside the south pins.
+
+
+Timing budgets
+--------------
+
+These are the paths that bind at the slow corner (1.08 V, 125 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - path
+     - derivation
+     - budget
+   * - pixel pin to first flop, and ``pix_ready`` flop to pin
+     - 7.692 - 3.1 ns external - 0.231 ns uncertainty
+     - 4.36 ns
+   * - cost output flop to pin, and ``cost_ready`` pin to flop
+     - 7.692 - 3.5 ns external - 0.231 ns uncertainty, 50 fF load
+     - 3.96 ns
+   * - ring ports
+     - half of 50 ns external, 1.5 ns uncertainty
+     - 23.5 ns
+   * - TAP and scan ports
+     - half of 100 ns external, 3 ns uncertainty. ``jtag_tdo`` and
+       ``scan_in[7]`` are referred to the falling edge.
+     - 47 ns
+   * - macro read data to flop
+     - 7.692 - 0.231 - about 6.9 ns read delay with 5% derate - about 0.2 ns
+       setup
+     - about 0.36 ns, so the macro clock is early
+   * - macro inputs, hold
+     - up to 1.4 ns of macro hold (address pins) at the slow corner
+     - a delay cell on each input
+   * - histogram lane loop
+     - 3:1 word mux and 16-bit saturating increment
+     - one cycle
+   * - window to cost lanes
+     - 2.6 to 3.1 mm
+     - register stages on the way and at each west mouth
+   * - lane cost register to ``cost_out``
+     - 0.7 to 2.2 mm along a channel
+     - one register stage at the east mouth
+   * - engine to table macros
+     - broadcast to 16 macros
+     - engine output register and TBL_STAGES (2), the last per pair-row
+
+The macro read delay is 6.3 to 6.7 ns from the clock at the slow corner,
+depending on clock slew and load, so read data must enter a flop placed at
+the macro pins. Address and data setup of the macros is negative. Every
+input drive is ``sg13g2_buf_4``, and every output other than the costs
+carries 10 fF. Each timing exception carries its reason in the constraints.
