@@ -1,0 +1,9 @@
+# SYNTHESIS
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# LAYOUT
+# The router takes OpenROAD's command line, so the flow scripts run unchanged in OpenROAD as well.
+LAYOUT = laypnr -exit -no_splash
+
+# VERSIONS
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
