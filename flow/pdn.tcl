@@ -1,0 +1,132 @@
+source flow/load.tcl
+read_db $results/2_1_floorplan.odb
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set core_x [expr {[$core xMin] / double($dbu)}]
+
+proc on_grid {value} {
+    return [format %.3f [expr {round($value / 0.01) * 0.01}]]
+}
+
+# SUPPLY NETS
+# The macros' VDDARRAY! is the same 1.2 V supply as VDD! in this block.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths $ring_width -spacings $ring_spacing \
+    -core_offsets $ring_offset
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+
+# The TopMetal1 pitch divides W/6, and the straps sit half a step off the taps, so that each tap pair
+# lies midway between two straps.
+set tap_step [expr {$die_w / 6}]
+set steps [expr {max(1, round($tap_step / ($tm1_pitch_target / 2)))}]
+set half_pitch [on_grid [expr {$tap_step / $steps}]]
+set tm1_pitch [expr {2 * $half_pitch}]
+set first [expr {$half_pitch / 2 - $core_x}]
+set tm1_offset [on_grid [expr {$first - floor($first / $tm1_pitch) * $tm1_pitch}]]
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
+    -spacing [expr {$half_pitch - $tm1_width}] -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset [expr {$tm2_pitch / 4}] \
+    -extend_to_core_ring
+
+# Supply taps: a VDD and a VSS TopMetal1 strap side by side under each landing, run out to the die edge.
+# Strap offsets give the centre line.
+set taps [list [list north 1] [list south 2] [list north 3] [list south 4] [list north 5]]
+foreach tap $taps {
+    lassign $tap edge sixth
+    set centre [expr {$sixth * $tap_step}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $tap_width -spacing $tap_spacing \
+        -pitch [expr {4 * $tap_width}] -number_of_straps 1 \
+        -offset [on_grid [expr {$centre - $tap_spacing / 2 - $tap_width / 2 - $core_x}]] -extend_to_boundary
+}
+
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# MACRO GRID
+# Metal5 straps cross the macros' Metal4 supply pins and are tied up to the TopMetal1 straps.
+define_pdn_grid -name sram -macro -cells [list $hist_macro $table_macro] -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sram -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch \
+    -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# TAP PINS
+# Each landing is a TopMetal2 pin at the die edge, outside the rings, tied down to its TopMetal1 strap.
+set top_layer [$tech findLayer TopMetal2]
+set landing_depth [expr {[$core yMin] / double($dbu) - $ring_offset - 2 * $ring_width - $ring_spacing - 2.0}]
+set tap_via ""
+set tap_area 0
+foreach via [$block getVias] {
+    if {[$via getBottomLayer] ne [$tech findLayer TopMetal1] || [$via getTopLayer] ne $top_layer} continue
+    set width 0
+    set height 0
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $top_layer} {
+            set width [$box getDX]
+            set height [$box getDY]
+        }
+    }
+    if {$width <= round($tap_width * $dbu) && $height <= round($landing_depth * $dbu) && $width * $height > $tap_area} {
+        set tap_via $via
+        set tap_area [expr {$width * $height}]
+    }
+}
+if {$tap_via eq ""} { error "no TopVia2 array fits a tap landing" }
+
+foreach name {VDD VSS} {
+    set swires($name) [lindex [[$block findNet $name] getSWires] 0]
+}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $name] }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach tap $taps {
+        lassign $tap edge sixth
+        set centre [expr {round($sixth * $tap_step * $dbu)}]
+        set x1 ""
+        foreach wire [$swires($name) getWires] {
+            if {[$wire getTechLayer] ne [$tech findLayer TopMetal1] || [$wire isVia]} continue
+            if {[$wire yMin] > [$die yMin] || [$wire yMax] < [$die yMax]} continue
+            if {abs(([$wire xMin] + [$wire xMax]) / 2 - $centre) > ($tap_width + $tap_spacing) * $dbu} continue
+            set x1 [$wire xMin]
+            set x2 [$wire xMax]
+        }
+        if {$x1 eq ""} { error "no $name tap strap near x = [expr {$centre / double($dbu)}]" }
+        if {$edge eq "north"} {
+            set y2 [$die yMax]
+            set y1 [expr {$y2 - round($landing_depth * $dbu)}]
+        } else {
+            set y1 [$die yMin]
+            set y2 [expr {$y1 + round($landing_depth * $dbu)}]
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $top_layer $x1 $y1 $x2 $y2
+        $bpin setPlacementStatus FIRM
+        odb::dbSBox_create $swire $top_layer $x1 $y1 $x2 $y2 STRIPE
+        odb::dbSBox_create $swire $tap_via [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] STRIPE
+    }
+}
+
+write_db $results/2_2_pdn.odb

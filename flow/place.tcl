@@ -1,0 +1,27 @@
+source flow/load.tcl
+read_db $results/3_1_scan.odb
+read_sdc $env(CONSTRAINTS_DIR)/elko_mic_func.sdc
+source $env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $layout_dont_use
+set_routing_layers -signal [join $signal_layers -]
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# REPAIR
+# The scan enable reaches every flop and clock gate, so its tree comes from the fanout repair here.
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+write_db $results/3_place.odb
+write_def $results/3_place.def

@@ -1,0 +1,70 @@
+# SYNTHESIS
+set synth_threads 8
+# Scan flops, clock gates and delay cells come from the flow and the RTL, never from mapping.
+set synth_dont_use {
+    sg13g2_IOPad* sg13g2_Corner* sg13g2_Filler* sg13g2_sighold sg13g2_antennanp
+    sg13g2_fill_* sg13g2_decap_* sg13g2_sdf* sg13g2_lgcp_*
+    sg13g2_dlh* sg13g2_dll* sg13g2_dlygate* sg13g2_ebufn_* sg13g2_einvn_*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# LAYOUT
+set layout_threads 8
+set layout_dont_use {
+    sg13g2_IOPad* sg13g2_Corner* sg13g2_Filler* sg13g2_sighold sg13g2_antennanp
+    sg13g2_lgcp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+}
+set signal_layers {Metal1 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# FLOORPLAN
+set target_utilization 0.62
+set die_aspect 1.5
+set core_margin_x 20.16                 ;# 42 sites
+set core_margin_y 22.68                 ;# 6 rows
+set macro_halo 10.0
+set hist_channel 100.0
+set table_channel 90.0
+set table_gap 12.0
+set east_strip 100.0
+set centre_min 150.0
+set engine_band_min 150.0
+set window_min 200.0
+set hist_macro RM_IHPSG13_2P_512x32_c2_bm_bist
+set table_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+# Instance names as the netlist escapes them
+set hist_pattern {^u_hist\\?\[([0-3])\\?\]\..*u_macro$}
+set table_pattern {^u_cost\\?\[([0-9]+)\\?\]\..*u_macro$}
+set edge_pin_layer Metal3
+set south_pin_layer Metal2
+set south_pin_pitch 4.32
+
+# POWER GRID
+set rail_width 0.44
+set ring_width 4.0
+set ring_spacing 2.5
+set ring_offset 1.0
+set tm1_width 4.0
+set tm1_pitch_target 80.0
+set tm2_width 4.0
+set tm2_pitch 75.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set tap_width 8.0
+set tap_spacing 4.0
+
+# SCAN
+set scan_flop sg13g2_sdfrbp_1
+set flop_pattern {^sg13g2_(dfrbp|dfrbpq|sdfrbp|sdfrbpq)_[12]$}
+set core_chains 6
+set sync_pairs {{stage1_q stage2_q}}   ;# flops of sync_bit and reset_sync
+
+# PLACEMENT
+set place_density 0.70
+set place_seed 1
+
+# TEST CASES
+# A case under tests/cases may replace any of these for its own run.
+if {[info exists env(SETTINGS_OVERLAY)]} { source $env(SETTINGS_OVERLAY) }

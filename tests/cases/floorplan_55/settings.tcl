@@ -1,0 +1,1 @@
+set target_utilization 0.55
