@@ -134,3 +134,6 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: synth floorplan place ci-flow check-floorplan pictures tool-versions
+
+include verify.mk
+include tools/checks.mk

@@ -146,12 +146,14 @@ module mbist_ctrl #(
     // RESULT
     // fail changes only on the edge where done rises and is kept through the
     // next run. A TAP capture in the cycles before its synchronized done has
-    // fallen therefore still reads the previous run's result.
+    // fallen therefore still reads the previous run's result. A core reset sets
+    // every fail bit, so that a capture made while the TAP still sees the old
+    // done reads a failure rather than a pass.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy_q <= 1'b0;
             done_q <= 1'b0;
-            fail_q <= 20'd0;
+            fail_q <= 20'hfffff;
         end else if (phase_q == PHASE_IDLE && start) begin
             busy_q <= 1'b1;
             done_q <= 1'b0;
