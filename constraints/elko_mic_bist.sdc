@@ -11,6 +11,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 # The registered BIST select on its way to the 20 wrappers is held at 1, so that only the BIST side of their
 # input muxes is timed. These registers repeat the select of u_mbist one cycle later.
-set_case_analysis 1 [get_pins {bist_hist_q[89]*/Q bist_north_q[78]*/Q bist_south_q[78]*/Q}]
+set_case_analysis 1 [get_pins {bist_sel_hist_q*/Q bist_sel_north_q*/Q bist_sel_south_q*/Q}]
 
 source [file join [file dirname [info script]] elko_mic.sdc]

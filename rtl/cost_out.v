@@ -154,6 +154,20 @@ module cost_out (
 
     // OUTPUT REGISTERS
 
+    // The read pointer wraps after entry 14, so the read decodes entries 0
+    // to 14 only and never reads past the end of the array.
+    reg [203:0] entry_read;
+    integer     index;
+
+    always @(*) begin
+        entry_read = 204'd0;
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+            if (read_ptr_q == index[3:0]) begin
+                entry_read = entry_q[index];
+            end
+        end
+    end
+
     // These flops drive the cost pins with no logic after them.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -167,7 +181,7 @@ module cost_out (
         if (!rst_n) begin
             out_q <= 204'd0;
         end else if (out_free && (stored || in_valid)) begin
-            out_q <= stored ? entry_q[read_ptr_q] : in_beat;
+            out_q <= stored ? entry_read : in_beat;
         end
     end
 

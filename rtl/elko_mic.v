@@ -388,33 +388,42 @@ module elko_mic (
     // port A set only. The two-port macros read on port A and write on port B
     // alone, because the A set also carries every write for the table macros
     // and a write on both ports of one word in one cycle is undefined.
-    wire [89:0]  bist_bus;
-    wire [78:0]  bist_row_bus;
-    reg  [89:0]  bist_hist_q;         // {sel, clear, cmp_b, cmp_a, expect, port B, port A reads}
-    reg  [78:0]  bist_north_q;        // {sel, clear, cmp_a, expect, port A}
-    reg  [78:0]  bist_south_q;
+    wire [88:0]  bist_bus;
+    wire [77:0]  bist_row_bus;
+    reg          bist_sel_hist_q;
+    reg          bist_sel_north_q;
+    reg          bist_sel_south_q;
+    reg  [88:0]  bist_hist_q;         // {clear, cmp_b, cmp_a, expect, port B, port A reads}
+    reg  [77:0]  bist_north_q;        // {clear, cmp_a, expect, port A}
+    reg  [77:0]  bist_south_q;
     reg  [3:0]   fail_hist_q;
     reg  [7:0]   fail_north_q;
     reg  [7:0]   fail_south_q;
 
-    assign bist_bus     = {bist_sel, bist_clear, bist_cmp_b, bist_cmp_a, bist_expect, bist_b_din, bist_b_addr, bist_b_ren, bist_b_wen, bist_b_men, bist_a_addr, bist_a_ren};
-    assign bist_row_bus = {bist_sel, bist_clear, bist_cmp_a, bist_expect, bist_a_din, bist_a_addr, bist_a_ren, bist_a_wen, bist_a_men};
+    assign bist_bus     = {bist_clear, bist_cmp_b, bist_cmp_a, bist_expect, bist_b_din, bist_b_addr, bist_b_ren, bist_b_wen, bist_b_men, bist_a_addr, bist_a_ren};
+    assign bist_row_bus = {bist_clear, bist_cmp_a, bist_expect, bist_a_din, bist_a_addr, bist_a_ren, bist_a_wen, bist_a_men};
 
     always @(posedge clk_mbist or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            bist_hist_q  <= 90'd0;
-            bist_north_q <= 79'd0;
-            bist_south_q <= 79'd0;
-            fail_hist_q  <= 4'd0;
-            fail_north_q <= 8'd0;
-            fail_south_q <= 8'd0;
+            bist_sel_hist_q  <= 1'b0;
+            bist_sel_north_q <= 1'b0;
+            bist_sel_south_q <= 1'b0;
+            bist_hist_q      <= 89'd0;
+            bist_north_q     <= 78'd0;
+            bist_south_q     <= 78'd0;
+            fail_hist_q      <= 4'd0;
+            fail_north_q     <= 8'd0;
+            fail_south_q     <= 8'd0;
         end else begin
-            bist_hist_q  <= bist_bus;
-            bist_north_q <= bist_row_bus;
-            bist_south_q <= bist_row_bus;
-            fail_hist_q  <= macro_fail[3:0];
-            fail_north_q <= macro_fail[11:4];
-            fail_south_q <= macro_fail[19:12];
+            bist_sel_hist_q  <= bist_sel;
+            bist_sel_north_q <= bist_sel;
+            bist_sel_south_q <= bist_sel;
+            bist_hist_q      <= bist_bus;
+            bist_north_q     <= bist_row_bus;
+            bist_south_q     <= bist_row_bus;
+            fail_hist_q      <= macro_fail[3:0];
+            fail_north_q     <= macro_fail[11:4];
+            fail_south_q     <= macro_fail[19:12];
         end
     end
 
@@ -440,7 +449,7 @@ module elko_mic (
     wire [31:0]  tbl_din;
 
     mi_engine #(
-        .COLUMNS (6)
+        .COLUMNS (7)
     ) u_engine (
         .clk          (clk_engine),
         .rst_n        (core_rst_n),
@@ -493,7 +502,7 @@ module elko_mic (
                 .eng_b_din   (hist_b_din[32*lane+31:32*lane]),
                 .a_rdata     (hist_a_rdata[32*lane+31:32*lane]),
                 .b_rdata     (hist_b_rdata[32*lane+31:32*lane]),
-                .bist_sel    (bist_hist_q[89]),
+                .bist_sel    (bist_sel_hist_q),
                 .bist_a_men  (bist_hist_q[0]),
                 .bist_a_wen  (1'b0),
                 .bist_a_ren  (bist_hist_q[0]),
@@ -591,7 +600,7 @@ module elko_mic (
             localparam NORTH = (lane < 8);
             localparam SEAT  = lane % 8;
 
-            wire [78:0] bist_row;         // {sel, clear, cmp, expect, din, addr, ren, wen, men}
+            wire [77:0] bist_row;         // {clear, cmp, expect, din, addr, ren, wen, men}
 
             assign bist_row = NORTH ? bist_north_q : bist_south_q;
 
@@ -605,7 +614,7 @@ module elko_mic (
                 .tbl_addr    (NORTH ? tbl_north_addr_q : tbl_south_addr_q),
                 .tbl_din     (NORTH ? tbl_north_din_q : tbl_south_din_q),
                 .cost        (cost_all[12*lane+11:12*lane]),
-                .bist_sel    (bist_row[78]),
+                .bist_sel    (NORTH ? bist_sel_north_q : bist_sel_south_q),
                 .bist_men    (bist_row[0]),
                 .bist_wen    (bist_row[1]),
                 .bist_ren    (bist_row[2]),

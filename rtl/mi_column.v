@@ -5,9 +5,9 @@ module mi_column #(
     input           clk,
     input           rst_n,
     input  [160:0]  first_taps,     // seven marginal counts, 23 bits each
-    input  [4:0]    first_base,     // bin of column 0 for first_taps, modulo 32
+    input  [4:0]    first_base,     // bin of column 0 for the next cycle's first_taps, modulo 32
     input  [76:0]   second_taps,    // seven logs, 11 bits each
-    input  [4:0]    second_base,    // bin of column 0 for second_taps, modulo 32
+    input  [4:0]    second_base,    // bin of column 0 for the next cycle's second_taps, modulo 32
     output [10:0]   log_value,      // LM, five cycles after first_taps
     output [10:0]   smooth_value    // HM, three cycles after second_taps
 );
@@ -16,10 +16,16 @@ module mi_column #(
 
     // EDGE MASKS
     // Bins 0 to 31 are ML and 32 to 63 are MR, so a tap is kept only while
-    // it stays inside the 32 bins of its own marginal.
+    // it stays inside the 32 bins of its own marginal. Both masks are formed
+    // from the next cycle's base and registered, because each base fans out
+    // to every column and the adders should start from flops.
     wire [4:0] first_position = first_base + OFFSET;
     wire [4:0] second_position = second_base + OFFSET;
 
+    wire [6:0]   first_inside;
+    wire [6:0]   second_inside;
+    reg  [6:0]   first_inside_q;
+    reg  [6:0]   second_inside_q;
     wire [160:0] first_kept;
     wire [76:0]  second_kept;
 
@@ -30,13 +36,23 @@ module mi_column #(
 
             wire [5:0] first_place = {1'b0, first_position} + PLACE;
             wire [5:0] second_place = {1'b0, second_position} + PLACE;
-            wire       first_inside = (first_place >= 6'd3) && (first_place <= 6'd34);
-            wire       second_inside = (second_place >= 6'd3) && (second_place <= 6'd34);
 
-            assign first_kept[tap*23 +: 23] = first_inside ? first_taps[tap*23 +: 23] : 23'd0;
-            assign second_kept[tap*11 +: 11] = second_inside ? second_taps[tap*11 +: 11] : 11'd0;
+            assign first_inside[tap] = (first_place >= 6'd3) && (first_place <= 6'd34);
+            assign second_inside[tap] = (second_place >= 6'd3) && (second_place <= 6'd34);
+            assign first_kept[tap*23 +: 23] = first_inside_q[tap] ? first_taps[tap*23 +: 23] : 23'd0;
+            assign second_kept[tap*11 +: 11] = second_inside_q[tap] ? second_taps[tap*11 +: 11] : 11'd0;
         end
     endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_inside_q <= 7'd0;
+            second_inside_q <= 7'd0;
+        end else begin
+            first_inside_q <= first_inside;
+            second_inside_q <= second_inside;
+        end
+    end
 
     // FM AND ITS LOG
     wire [28:0] first_sum;

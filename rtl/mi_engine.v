@@ -36,6 +36,9 @@ module mi_engine #(
     localparam [9:0] HIST_DELAY   = HIST_STAGES[9:0];
     localparam [9:0] TABLE_DELAY  = TBL_STAGES[9:0];
     localparam [9:0] READ_DELAY   = 10'd2 + (HIST_DELAY << 1);
+    localparam [9:0] FILTER_DELAY = 3;    // mi_filter
+    localparam [9:0] LOG_DELAY    = 2;    // mi_log2
+    localparam [9:0] LINE_DELAY   = 1;    // mi_line_buffer
     localparam [9:0] GATHER_ISSUE = 1;
     localparam [9:0] JOINT_ISSUE  = GATHER_ISSUE + 256;
     localparam [9:0] CLEAR_ISSUE  = JOINT_ISSUE + 1;
@@ -44,16 +47,18 @@ module mi_engine #(
     localparam [9:0] GATHER_COUNT = GATHER_IN + 2;
     localparam [9:0] GATHER_ROW   = GATHER_IN + 4;
     localparam [9:0] MARGINAL     = GATHER_IN + 260;
-    localparam [9:0] FIRST_LAST   = MARGINAL + GROUP_COUNT - 10'd1;
-    localparam [9:0] SECOND       = MARGINAL + 6;
-    localparam [9:0] SMOOTH_WRITE = MARGINAL + 9;
+    localparam [9:0] FIRST        = MARGINAL + 1;
+    localparam [9:0] LOG_OUT      = FIRST + FILTER_DELAY + LOG_DELAY;
+    localparam [9:0] SECOND       = LOG_OUT + 1;
+    localparam [9:0] SMOOTH_WRITE = SECOND + FILTER_DELAY;
     localparam [9:0] JOINT_IN     = JOINT_ISSUE + READ_DELAY;
     localparam [9:0] COUNT_LINE   = JOINT_IN + 2;
-    localparam [9:0] C1_PAIR      = JOINT_IN + 7;
-    localparam [9:0] LOG_INJECT   = JOINT_IN + 10;
-    localparam [9:0] LOG_LINE     = JOINT_IN + 12;
-    localparam [9:0] C3_PAIR      = JOINT_IN + 17;
-    localparam [9:0] COMBINE      = JOINT_IN + 19 + 96;
+    localparam [9:0] C1_PAIR      = COUNT_LINE + LINE_DELAY + FILTER_DELAY + 2;
+    localparam [9:0] LOG_INJECT   = C1_PAIR + FILTER_DELAY;
+    localparam [9:0] LOG_LINE     = LOG_INJECT + LOG_DELAY;
+    localparam [9:0] C3_PAIR      = LOG_LINE + LINE_DELAY + FILTER_DELAY + 2;
+    localparam [9:0] COMBINE      = C3_PAIR + 96 + FILTER_DELAY - 1;
+    localparam [9:0] PICK         = COMBINE - 1;
     localparam [9:0] TABLE_FIRST  = COMBINE + 2;
     localparam [9:0] DONE_STEP    = TABLE_FIRST + 10'd512 + TABLE_DELAY;
     localparam [4:0] GROUP_STRIDE = COLUMNS[4:0];
@@ -69,7 +74,7 @@ module mi_engine #(
     endfunction
 
     // STEP COUNTER
-    // Ten bits hold the last step while 2 * HIST_STAGES + TBL_STAGES stays below 136.
+    // Ten bits hold the last step while 2 * HIST_STAGES + TBL_STAGES stays below 134.
     reg  [9:0] step_q;
     reg        busy_q;
     reg        done_q;
@@ -204,6 +209,7 @@ module mi_engine #(
     reg       mr_active_q;
     reg [7:0] mr_index_q;    // t of the counts in count_q
     reg       ml_active_q;
+    reg       ml_first_q;
     reg [7:0] ml_index_q;    // t of the row sum in quad_q
 
     wire [7:0] mr_index = step_next[7:0] - GATHER_COUNT[7:0];
@@ -214,11 +220,13 @@ module mi_engine #(
             mr_active_q <= 1'b0;
             mr_index_q <= 8'd0;
             ml_active_q <= 1'b0;
+            ml_first_q <= 1'b0;
             ml_index_q <= 8'd0;
         end else begin
             mr_active_q <= between(step_next, GATHER_COUNT, GATHER_COUNT + 10'd255);
             mr_index_q <= mr_index;
             ml_active_q <= between(step_next, GATHER_ROW, GATHER_ROW + 10'd255);
+            ml_first_q <= (step_next == GATHER_ROW);
             ml_index_q <= ml_index;
         end
     end
@@ -290,7 +298,7 @@ module mi_engine #(
             quad_q <= {1'b0, half_low_q} + {1'b0, half_high_q};
             if (ml_active_q) begin
                 row_q <= row_next;
-                total_q <= ((ml_index_q == 8'd0) ? 28'd0 : total_q) + {8'b0, quad_q};
+                total_q <= (ml_first_q ? 28'd0 : total_q) + {8'b0, quad_q};
             end
         end
     end
@@ -315,7 +323,13 @@ module mi_engine #(
     endgenerate
 
     // MARGINAL STEP CONTROL
-    reg       first_active_q;
+    // Each phase takes one group a cycle: the tap choice and the first masks
+    // from MARGINAL, the first filters from FIRST, the second masks from
+    // LOG_OUT, the second filters from SECOND and the HM writes from
+    // SMOOTH_WRITE.
+    localparam [9:0] LAST_GROUP = GROUP_COUNT - 10'd1;
+
+    reg       group_active_q;
     reg [4:0] group_q;
     reg [4:0] first_base_q;
     reg       lm_shift_q;
@@ -325,7 +339,7 @@ module mi_engine #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_active_q <= 1'b0;
+            group_active_q <= 1'b0;
             group_q <= 5'd0;
             first_base_q <= 5'd0;
             lm_shift_q <= 1'b0;
@@ -333,34 +347,36 @@ module mi_engine #(
             smooth_active_q <= 1'b0;
             smooth_group_q <= 5'd0;
         end else begin
-            first_active_q <= between(step_next, MARGINAL, FIRST_LAST);
+            group_active_q <= between(step_next, MARGINAL, MARGINAL + LAST_GROUP);
             if (step_next == MARGINAL) begin
                 group_q <= 5'd0;
                 first_base_q <= 5'd0;
-            end else if (between(step_next, MARGINAL + 10'd1, FIRST_LAST)) begin
+            end else if (between(step_next, MARGINAL + 10'd1, MARGINAL + LAST_GROUP)) begin
                 group_q <= group_q + 5'd1;
                 first_base_q <= first_base_q + GROUP_STRIDE;
             end
-            lm_shift_q <= between(step_next, MARGINAL + 10'd5, FIRST_LAST + 10'd5);
-            if (step_next == SECOND)
+            lm_shift_q <= between(step_next, LOG_OUT, LOG_OUT + LAST_GROUP);
+            if (step_next == LOG_OUT)
                 second_base_q <= 5'd0;
-            else if (between(step_next, SECOND + 10'd1, FIRST_LAST + 10'd6))
+            else if (between(step_next, LOG_OUT + 10'd1, LOG_OUT + LAST_GROUP))
                 second_base_q <= second_base_q + GROUP_STRIDE;
-            smooth_active_q <= between(step_next, SMOOTH_WRITE, FIRST_LAST + 10'd9);
+            smooth_active_q <= between(step_next, SMOOTH_WRITE, SMOOTH_WRITE + LAST_GROUP);
             if (step_next == SMOOTH_WRITE)
                 smooth_group_q <= 5'd0;
-            else if (between(step_next, SMOOTH_WRITE + 10'd1, FIRST_LAST + 10'd9))
+            else if (between(step_next, SMOOTH_WRITE + 10'd1, SMOOTH_WRITE + LAST_GROUP))
                 smooth_group_q <= smooth_group_q + 5'd1;
         end
     end
 
     // FIRST TAPS
     // Group g needs marginal bins gC-3 to gC+C+2. The padded vector puts bin 0
-    // at entry 3 and zeros around the 64 bins.
+    // at entry 3 and zeros around the 64 bins. The choice of group reads all
+    // 64 marginals, so it is registered before the filters.
     localparam PADDED = GROUPS * COLUMNS + 6;
 
     wire [PADDED*23-1:0]      marginal_padded = {{((PADDED-67)*23){1'b0}}, mr_flat, ml_flat, 69'd0};
-    wire [(COLUMNS+6)*23-1:0] first_taps;
+    wire [(COLUMNS+6)*23-1:0] group_taps;
+    reg  [(COLUMNS+6)*23-1:0] first_taps_q;
 
     genvar position;
     generate
@@ -375,9 +391,16 @@ module mi_engine #(
                         value = marginal_padded[(group*COLUMNS+position)*23 +: 23];
             end
 
-            assign first_taps[position*23 +: 23] = first_active_q ? value : 23'd0;
+            assign group_taps[position*23 +: 23] = group_active_q ? value : 23'd0;
         end
     endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            first_taps_q <= {((COLUMNS+6)*23){1'b0}};
+        else
+            first_taps_q <= group_taps;
+    end
 
     // COLUMNS
     // The second filter of group g-1 reads LM of the last three bins of
@@ -407,7 +430,7 @@ module mi_engine #(
             ) u_unit (
                 .clk          (clk),
                 .rst_n        (rst_n),
-                .first_taps   (first_taps[column*23 +: 161]),
+                .first_taps   (first_taps_q[column*23 +: 161]),
                 .first_base   (first_base_q),
                 .second_taps  (lm_window[column*11 +: 77]),
                 .second_base  (second_base_q),
@@ -441,7 +464,7 @@ module mi_engine #(
     // JOINT PASS CONTROL
     wire [3:0] c1_pair = step_next[3:0] - C1_PAIR[3:0];
     wire [3:0] c3_pair = step_next[3:0] - C3_PAIR[3:0];
-    wire [8:0] combine_word = step_next[8:0] - COMBINE[8:0];
+    wire [8:0] pick_word = step_next[8:0] - PICK[8:0];
 
     reg       count_line_q;
     reg [3:0] c1_pair_q;     // word of the row that the C1 row filter produces
@@ -450,8 +473,8 @@ module mi_engine #(
     reg       log_line_q;
     reg       log_keep_q;
     reg [3:0] c3_pair_q;
-    reg       combine_q;
-    reg [8:0] combine_word_q;
+    reg       pick_q;
+    reg [8:0] pick_word_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -462,8 +485,8 @@ module mi_engine #(
             log_line_q <= 1'b0;
             log_keep_q <= 1'b0;
             c3_pair_q <= 4'd0;
-            combine_q <= 1'b0;
-            combine_word_q <= 9'd0;
+            pick_q <= 1'b0;
+            pick_word_q <= 9'd0;
         end else begin
             count_line_q <= between(step_next, COUNT_LINE, COUNT_LINE + 10'd607);
             c1_pair_q <= c1_pair;
@@ -472,8 +495,8 @@ module mi_engine #(
             log_line_q <= between(step_next, LOG_LINE, LOG_LINE + 10'd607);
             log_keep_q <= between(step_next, LOG_LINE + 10'd48, LOG_LINE + 10'd559);
             c3_pair_q <= c3_pair;
-            combine_q <= between(step_next, COMBINE, COMBINE + 10'd511);
-            combine_word_q <= combine_word;
+            pick_q <= between(step_next, PICK, PICK + 10'd511);
+            pick_word_q <= pick_word;
         end
     end
 
@@ -481,7 +504,7 @@ module mi_engine #(
     // The stream runs 38 rows of 16 words. Rows 32 to 37 are zero and push
     // the last rows through both column filters.
     wire [35:0]  count_word = count_line_q ? counts[35:0] : 36'd0;
-    wire [215:0] count_taps;
+    wire [251:0] count_taps;    // seven rows, even bin in the low half of each word
 
     mi_line_buffer #(
         .WIDTH (36)
@@ -502,7 +525,7 @@ module mi_engine #(
     ) u_c1_even (
         .clk   (clk),
         .rst_n (rst_n),
-        .taps  ({count_word[17:0], count_taps[180 +: 18], count_taps[144 +: 18], count_taps[108 +: 18], count_taps[72 +: 18], count_taps[36 +: 18], count_taps[0 +: 18]}),
+        .taps  ({count_taps[216 +: 18], count_taps[180 +: 18], count_taps[144 +: 18], count_taps[108 +: 18], count_taps[72 +: 18], count_taps[36 +: 18], count_taps[0 +: 18]}),
         .sum   (c1_even)
     );
 
@@ -511,7 +534,7 @@ module mi_engine #(
     ) u_c1_odd (
         .clk   (clk),
         .rst_n (rst_n),
-        .taps  ({count_word[35:18], count_taps[198 +: 18], count_taps[162 +: 18], count_taps[126 +: 18], count_taps[90 +: 18], count_taps[54 +: 18], count_taps[18 +: 18]}),
+        .taps  ({count_taps[234 +: 18], count_taps[198 +: 18], count_taps[162 +: 18], count_taps[126 +: 18], count_taps[90 +: 18], count_taps[54 +: 18], count_taps[18 +: 18]}),
         .sum   (c1_odd)
     );
 
@@ -593,7 +616,7 @@ module mi_engine #(
     // Log rows outside 0 to 31 enter as zeros, so the stale rows of the
     // line buffer and the flush rows give the zero padding.
     wire [21:0]  lj_word = log_keep_q ? {lj_odd, lj_even} : 22'd0;
-    wire [131:0] lj_taps;
+    wire [153:0] lj_taps;       // seven rows, even bin in the low half of each word
 
     mi_line_buffer #(
         .WIDTH (22)
@@ -614,7 +637,7 @@ module mi_engine #(
     ) u_c3_even (
         .clk   (clk),
         .rst_n (rst_n),
-        .taps  ({lj_word[10:0], lj_taps[110 +: 11], lj_taps[88 +: 11], lj_taps[66 +: 11], lj_taps[44 +: 11], lj_taps[22 +: 11], lj_taps[0 +: 11]}),
+        .taps  ({lj_taps[132 +: 11], lj_taps[110 +: 11], lj_taps[88 +: 11], lj_taps[66 +: 11], lj_taps[44 +: 11], lj_taps[22 +: 11], lj_taps[0 +: 11]}),
         .sum   (c3_even)
     );
 
@@ -623,7 +646,7 @@ module mi_engine #(
     ) u_c3_odd (
         .clk   (clk),
         .rst_n (rst_n),
-        .taps  ({lj_word[21:11], lj_taps[121 +: 11], lj_taps[99 +: 11], lj_taps[77 +: 11], lj_taps[55 +: 11], lj_taps[33 +: 11], lj_taps[11 +: 11]}),
+        .taps  ({lj_taps[143 +: 11], lj_taps[121 +: 11], lj_taps[99 +: 11], lj_taps[77 +: 11], lj_taps[55 +: 11], lj_taps[33 +: 11], lj_taps[11 +: 11]}),
         .sum   (c3_odd)
     );
 
@@ -679,10 +702,30 @@ module mi_engine #(
 
     // COMBINE
     // 2048 + HL - LN lies in 1 to 4095, so it is formed once a word as a
-    // 12-bit base while HJ is still in its last filter stage.
-    wire [4:0]  combine_row = combine_word_q[8:4];
+    // 12-bit base while HJ is still in its last filter stage. HL is picked
+    // from the 32 rows a cycle earlier, so that the subtraction starts from
+    // a register.
+    wire [4:0]  pick_row = pick_word_q[8:4];
+    wire [10:0] hl_value = hm_flat[pick_row * 11 +: 11];
+
+    reg        combine_q;
+    reg [8:0]  combine_word_q;
+    reg [10:0] hl_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            combine_q <= 1'b0;
+            combine_word_q <= 9'd0;
+            hl_q <= 11'd0;
+        end else begin
+            combine_q <= pick_q;
+            combine_word_q <= pick_word_q;
+            if (pick_q)
+                hl_q <= hl_value;
+        end
+    end
+
     wire [3:0]  combine_pair = combine_word_q[3:0];
-    wire [10:0] hl_value = hm_flat[combine_row * 11 +: 11];
     wire [10:0] hr_even_value = hm_flat[{1'b1, combine_pair, 1'b0} * 11 +: 11];
     wire [10:0] hr_odd_value = hm_flat[{1'b1, combine_pair, 1'b1} * 11 +: 11];
 
@@ -703,7 +746,7 @@ module mi_engine #(
             combine_valid_q <= combine_q;
             if (combine_q) begin
                 word_q <= combine_word_q;
-                base_q <= {1'b1, hl_value} - {1'b0, ln_q};
+                base_q <= {1'b1, hl_q} - {1'b0, ln_q};
                 hr_even_q <= hr_even_value;
                 hr_odd_q <= hr_odd_value;
             end

@@ -1,4 +1,4 @@
-// Six rows of a 16-word line in a register file, read as six column-filter taps.
+// Six rows of a 16-word line in a register file, read as seven column-filter taps.
 module mi_line_buffer #(
     parameter WIDTH = 36    // one word, two bins
 ) (
@@ -7,7 +7,7 @@ module mi_line_buffer #(
     input                  start,        // next write is word 0 of row 0
     input                  write,        // one word of the stream this cycle
     input  [WIDTH-1:0]     write_data,
-    output [6*WIDTH-1:0]   taps          // rows n-6 to n-1, oldest in the low bits
+    output [7*WIDTH-1:0]   taps          // rows n-6 to n, oldest in the low bits, a cycle after write_data
 );
 
     // ROW AND WORD POSITION
@@ -54,6 +54,8 @@ module mi_line_buffer #(
 
     // ROTATE SLOTS TO TAPS
     // Tap i is row n-6+i, which sits i slots after the slot of row n.
+    wire [6*WIDTH-1:0] stored_taps;
+
     genvar tap;
     generate
         for (tap = 0; tap < 6; tap = tap + 1) begin : g_tap
@@ -70,8 +72,23 @@ module mi_line_buffer #(
                         value = value | slot_words[source*WIDTH +: WIDTH];
             end
 
-            assign taps[tap*WIDTH +: WIDTH] = value;
+            assign stored_taps[tap*WIDTH +: WIDTH] = value;
         end
     endgenerate
+
+    // TAP REGISTER
+    // The read select reaches every word of the register file, so the word
+    // read is registered before any filter arithmetic. The newest row is
+    // delayed with it.
+    reg [7*WIDTH-1:0] taps_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            taps_q <= {(7*WIDTH){1'b0}};
+        else
+            taps_q <= {write_data, stored_taps};
+    end
+
+    assign taps = taps_q;
 
 endmodule

@@ -20,7 +20,14 @@ module reset_sync (
     end
 
     // In scan mode the pin drives the domain directly, so that a 0 shifted
-    // through these two flops never resets the rest of the chain.
-    assign rst_n_out = scan_mode ? rst_n_in : stage2_q;
+    // through these two flops never resets the rest of the chain. The bypass
+    // is instantiated from the kit to keep the reset path to one known cell,
+    // which synthesis would otherwise build from gates.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (stage2_q),
+        .A1 (rst_n_in),
+        .S  (scan_mode),
+        .X  (rst_n_out)
+    );
 
 endmodule

@@ -36,6 +36,9 @@ module ring_regs (
     reg [11:0] offset_q;
     reg [3:0]  shift_q;
     reg        snap_req_q;
+    reg [1:0]  copies_q;        // copies taken under the present acknowledge, up to 2
+    reg [30:0] newer_copy_q;    // {rebuild, status without bit 7}
+    reg [30:0] older_copy_q;
     reg [14:0] status_q;        // snapshot without bit 7
     reg [15:0] rebuild_q;
 
@@ -83,18 +86,41 @@ module ring_regs (
 
     // STATUS SNAPSHOT
     // The core holds snap_status and snap_rebuild while its acknowledge is
-    // high, so both are stable when the synchronized acknowledge is seen.
+    // high. A core reset can still change them while the synchronized
+    // acknowledge is high, so the hold registers are copied on consecutive
+    // edges and a snapshot is taken only when the last two copies agree.
+    // Otherwise the request stays high and copying goes on.
+    wire [30:0] held = {snap_rebuild, snap_status[15:8], snap_status[6:0]};
+
+    always @(posedge ring_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            newer_copy_q <= 31'd0;
+            older_copy_q <= 31'd0;
+        end else if (snap_req_q && snap_ack_sync) begin
+            newer_copy_q <= held;
+            older_copy_q <= newer_copy_q;
+        end
+    end
+
     always @(posedge ring_clk or negedge rst_n) begin
         if (!rst_n) begin
             snap_req_q <= 1'b0;
+            copies_q <= 2'd0;
             status_q <= 15'd0;
             rebuild_q <= 16'd0;
-        end else if (snap_req_q && snap_ack_sync) begin
+        end else if (!snap_req_q) begin
+            copies_q <= 2'd0;
+            if (!snap_ack_sync)
+                snap_req_q <= 1'b1;
+        end else if (!snap_ack_sync) begin
+            copies_q <= 2'd0;
+        end else if (copies_q != 2'd2) begin
+            copies_q <= copies_q + 2'd1;
+        end else if (newer_copy_q == older_copy_q) begin
             snap_req_q <= 1'b0;
-            status_q <= {snap_status[15:8], snap_status[6:0]};
-            rebuild_q <= snap_rebuild;
-        end else if (!snap_req_q && !snap_ack_sync) begin
-            snap_req_q <= 1'b1;
+            copies_q <= 2'd0;
+            status_q <= newer_copy_q[14:0];
+            rebuild_q <= newer_copy_q[30:15];
         end
     end
 
