@@ -1,6 +1,6 @@
 # VERIFICATION AND SIGN-OFF TARGETS
 SIGNOFF_CONFIG = signoff/elko_mic.toml
-SIGNOFF_CHECKS_CI = lock,design,bench,mutants
+SIGNOFF_CHECKS_CI = lock,design,bench,mutants,goals
 PLACED_DEF = $(BUILD_DIR)/3_place.def
 
 # Reference vectors are generated files: the committed copy must equal what the model writes.
@@ -17,6 +17,6 @@ early: $(PLACED_DEF)
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
 
-ci: model signoff-ci ci-flow early
+ci: model signoff-ci ci-flow early scan-check xcheck
 
 .PHONY: model signoff-ci early signoff ci

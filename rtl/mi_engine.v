@@ -64,15 +64,6 @@ module mi_engine #(
     localparam [4:0] GROUP_STRIDE = COLUMNS[4:0];
     localparam [3:0] COLUMNS_VALUE = COLUMNS[3:0];
 
-    function between;
-        input [9:0] step;
-        input [9:0] first;
-        input [9:0] last;
-        begin
-            between = (step >= first) && (step <= last);
-        end
-    endfunction
-
     // STEP COUNTER
     // Ten bits hold the last step while 2 * HIST_STAGES + TBL_STAGES stays below 134.
     reg  [9:0] step_q;
@@ -93,7 +84,7 @@ module mi_engine #(
             step_q <= step_next;
             busy_q <= (step_next != 10'd0);
             done_q <= (step_next == DONE_STEP);
-            own_q <= between(step_next, GATHER_ISSUE, OWN_LAST);
+            own_q <= ((step_next) >= (GATHER_ISSUE) && (step_next) <= (OWN_LAST));
         end
     end
 
@@ -108,9 +99,9 @@ module mi_engine #(
     wire [7:0] gather_read = step_next[7:0] - GATHER_ISSUE[7:0];
     wire [8:0] joint_read = step_next[8:0] - JOINT_ISSUE[8:0];
     wire [8:0] clear_write = step_next[8:0] - CLEAR_ISSUE[8:0];
-    wire       a_read = between(step_next, GATHER_ISSUE, JOINT_ISSUE + 10'd511);
-    wire       b_read = between(step_next, GATHER_ISSUE, GATHER_ISSUE + 10'd255);
-    wire       b_write = between(step_next, CLEAR_ISSUE, CLEAR_ISSUE + 10'd511);
+    wire       a_read = ((step_next) >= (GATHER_ISSUE) && (step_next) <= (JOINT_ISSUE + 10'd511));
+    wire       b_read = ((step_next) >= (GATHER_ISSUE) && (step_next) <= (GATHER_ISSUE + 10'd255));
+    wire       b_write = ((step_next) >= (CLEAR_ISSUE) && (step_next) <= (CLEAR_ISSUE + 10'd511));
 
     reg       a_read_q;
     reg [8:0] a_addr_q;
@@ -166,8 +157,8 @@ module mi_engine #(
             take_a_q <= 1'b0;
             take_b_q <= 1'b0;
         end else begin
-            take_a_q <= between(step_next, GATHER_IN, JOINT_IN + 10'd511);
-            take_b_q <= between(step_next, GATHER_IN, GATHER_IN + 10'd255);
+            take_a_q <= ((step_next) >= (GATHER_IN) && (step_next) <= (JOINT_IN + 10'd511));
+            take_b_q <= ((step_next) >= (GATHER_IN) && (step_next) <= (GATHER_IN + 10'd255));
         end
     end
 
@@ -223,9 +214,9 @@ module mi_engine #(
             ml_first_q <= 1'b0;
             ml_index_q <= 8'd0;
         end else begin
-            mr_active_q <= between(step_next, GATHER_COUNT, GATHER_COUNT + 10'd255);
+            mr_active_q <= ((step_next) >= (GATHER_COUNT) && (step_next) <= (GATHER_COUNT + 10'd255));
             mr_index_q <= mr_index;
-            ml_active_q <= between(step_next, GATHER_ROW, GATHER_ROW + 10'd255);
+            ml_active_q <= ((step_next) >= (GATHER_ROW) && (step_next) <= (GATHER_ROW + 10'd255));
             ml_first_q <= (step_next == GATHER_ROW);
             ml_index_q <= ml_index;
         end
@@ -347,23 +338,23 @@ module mi_engine #(
             smooth_active_q <= 1'b0;
             smooth_group_q <= 5'd0;
         end else begin
-            group_active_q <= between(step_next, MARGINAL, MARGINAL + LAST_GROUP);
+            group_active_q <= ((step_next) >= (MARGINAL) && (step_next) <= (MARGINAL + LAST_GROUP));
             if (step_next == MARGINAL) begin
                 group_q <= 5'd0;
                 first_base_q <= 5'd0;
-            end else if (between(step_next, MARGINAL + 10'd1, MARGINAL + LAST_GROUP)) begin
+            end else if (((step_next) >= (MARGINAL + 10'd1) && (step_next) <= (MARGINAL + LAST_GROUP))) begin
                 group_q <= group_q + 5'd1;
                 first_base_q <= first_base_q + GROUP_STRIDE;
             end
-            lm_shift_q <= between(step_next, LOG_OUT, LOG_OUT + LAST_GROUP);
+            lm_shift_q <= ((step_next) >= (LOG_OUT) && (step_next) <= (LOG_OUT + LAST_GROUP));
             if (step_next == LOG_OUT)
                 second_base_q <= 5'd0;
-            else if (between(step_next, LOG_OUT + 10'd1, LOG_OUT + LAST_GROUP))
+            else if (((step_next) >= (LOG_OUT + 10'd1) && (step_next) <= (LOG_OUT + LAST_GROUP)))
                 second_base_q <= second_base_q + GROUP_STRIDE;
-            smooth_active_q <= between(step_next, SMOOTH_WRITE, SMOOTH_WRITE + LAST_GROUP);
+            smooth_active_q <= ((step_next) >= (SMOOTH_WRITE) && (step_next) <= (SMOOTH_WRITE + LAST_GROUP));
             if (step_next == SMOOTH_WRITE)
                 smooth_group_q <= 5'd0;
-            else if (between(step_next, SMOOTH_WRITE + 10'd1, SMOOTH_WRITE + LAST_GROUP))
+            else if (((step_next) >= (SMOOTH_WRITE + 10'd1) && (step_next) <= (SMOOTH_WRITE + LAST_GROUP)))
                 smooth_group_q <= smooth_group_q + 5'd1;
         end
     end
@@ -488,14 +479,14 @@ module mi_engine #(
             pick_q <= 1'b0;
             pick_word_q <= 9'd0;
         end else begin
-            count_line_q <= between(step_next, COUNT_LINE, COUNT_LINE + 10'd607);
+            count_line_q <= ((step_next) >= (COUNT_LINE) && (step_next) <= (COUNT_LINE + 10'd607));
             c1_pair_q <= c1_pair;
             inject_q <= (step_next == LOG_INJECT);
             capture_q <= (step_next == LOG_LINE);
-            log_line_q <= between(step_next, LOG_LINE, LOG_LINE + 10'd607);
-            log_keep_q <= between(step_next, LOG_LINE + 10'd48, LOG_LINE + 10'd559);
+            log_line_q <= ((step_next) >= (LOG_LINE) && (step_next) <= (LOG_LINE + 10'd607));
+            log_keep_q <= ((step_next) >= (LOG_LINE + 10'd48) && (step_next) <= (LOG_LINE + 10'd559));
             c3_pair_q <= c3_pair;
-            pick_q <= between(step_next, PICK, PICK + 10'd511);
+            pick_q <= ((step_next) >= (PICK) && (step_next) <= (PICK + 10'd511));
             pick_word_q <= pick_word;
         end
     end

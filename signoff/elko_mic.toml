@@ -2,10 +2,13 @@ include = "signoff/elko_mic.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+layout = "build/elko_mic"
+
 [files]
-synth = "build/elko_mic/1_synth.v"
-def = "build/elko_mic/6_final.def"
-gds = "build/elko_mic/6_final.gds"
+synth = "$layout/1_synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # MODES
 [[mode]]

@@ -243,8 +243,6 @@ module elko_mic_tb;
             if (pix_ready === 1'b1)
                 ready_rose = 1'b1;
         end
-        if (core_reset_seen && scan_out !== 8'h00)
-            fail($sformatf("scan_out is %h", scan_out));
     end
 
     // PIXEL SOURCE
