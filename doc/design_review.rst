@@ -66,7 +66,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
    * - R5
      - Clears placed behind the gather need 4,032 histogram port operations,
        504 cycles instead of 256, and the rebuild takes about 1,044 cycles
-       against 974 allowed at COLUMNS = 7.
+       against 973.7 allowed at COLUMNS = 7.
      - serious
      - The gather only reads. The histograms are zeroed behind the later
        reads, now port B behind the joint pass.

@@ -244,14 +244,15 @@ edges, and the four-cycle check discards a copy taken in that window.
      - SNAP_REQ and SNAP_ACK loop, hold register in the core
      - Ring reset clears STATUS and REBUILD_CYCLES and restarts the loop.
      - Core reset clears the hold register and SNAP_ACK, and the loop resumes.
-       A snapshot that the ring takes within two ``ring_clk`` periods of the
-       reset can mix the old status with zeros. The next one is correct.
+       The ring copies the hold register on consecutive ``ring_clk`` edges
+       while its synchronized SNAP_ACK is high and accepts a copy only when
+       two in a row agree, so a reset during the copy never leaves a mix.
    * - BIST result, core to TAP
      - DONE and FAIL held by the core, captured behind synchronized DONE
      - TRST leaves the result in the core untouched.
-     - Core reset clears DONE and FAIL. A capture within two ``jtag_tck``
-       periods after the reset is not valid (synchronized DONE can still be
-       1 while FAIL already reads 0).
+     - Core reset clears DONE and sets every FAIL bit. A capture within two
+       ``jtag_tck`` periods after the reset, while synchronized DONE can
+       still be 1, therefore reads a failure and never a false pass.
 
 Wrappers
 ~~~~~~~~
@@ -557,8 +558,15 @@ The memory ports set the schedule.
 The rebuild takes 256 + 96 + 512 cycles plus the engine's pipeline latency P,
 that is 864 + P cycles for every COLUMNS. P covers the read latency, the
 filter, log and combine stages and the TBL_STAGES broadcast registers. The
-limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,081 at COLUMNS = 6
-and 973 at COLUMNS = 7, so P must stay at or below 109 cycles.
+engine's length from its start pulse to its done pulse is
+874 + 2 x LINE_DELAY + 4 x FILTER_DELAY + LOG_DELAY + 2 x HIST_STAGES + TBL_STAGES,
+which is 892 cycles at the top's settings (LINE_DELAY 1, FILTER_DELAY 3,
+LOG_DELAY 2, HIST_STAGES 0, TBL_STAGES 2), so P = 28 and REBUILD_CYCLES
+reads 893. The limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,080.9
+at COLUMNS = 6 and 973.7 at COLUMNS = 7. The top sets COLUMNS = 7. Measured at
+the pins, from the cycle in which the pix_last beat of a histogram pass is
+accepted to the first cycle of the next pass, the gap is 16 + 893 = 909
+cycles.
 REBUILD_CYCLES reports the length of the last rebuild (the cycles the
 sequencer spends in REBUILD), and the testbench holds it to the limit.
 

@@ -1,0 +1,18 @@
+Runs
+====
+
+One line per layout run that decided something. Figures are the flow's own unless the
+record says sign-off. Slack is at the slow corner in func (setup) and at the fast corner
+(hold) after the clock tree; before the tree, hold is not judged. Overflow is global-route
+overflow in tracks. Area is standard-cell area without fill.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+- ``r01_first_placement.rst``: first synthesis and placement, cell counts and COLUMNS.
+- ``r02_first_route.rst``: first route to GDS and the first sign-off of timing and layout.
+- ``r03_placement_columns7.rst``: placement at COLUMNS 7, the FIFO read path and its fix (r04).
