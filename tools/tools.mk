@@ -5,5 +5,8 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # The router takes OpenROAD's command line, so the flow scripts run unchanged in OpenROAD as well.
 LAYOUT = laypnr -exit -no_splash
 
+# EQUIVALENCE
+EQUIVALENCE = tools/equiv.sh
+
 # VERSIONS
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
