@@ -19,15 +19,26 @@ CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 CELL_LIB_SLOW = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBS_SLOW = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+CELL_LIB_FAST = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+MACRO_LIBS_FAST = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+CELL_LIB_TYP = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_LIBS_TYP = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+# Cells of the macros' bit kit that hold no layout of their own, and fill cells of one or two sites.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)|sg13g2_fill_[12]
 CONSTRAINTS_DIR = constraints
 MODES = func bist shift
+CORNERS = slow typ fast
 
-export DESIGN PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS CELL_LIB_SLOW MACRO_LIBS_SLOW CONSTRAINTS_DIR RTL_FILES
+export DESIGN PLATFORM_DIR TECH_LEF CELL_LEF MACRO_LEFS CONSTRAINTS_DIR RTL_FILES MODES
+export CELL_LIB_SLOW MACRO_LIBS_SLOW CELL_LIB_FAST MACRO_LIBS_FAST CELL_LIB_TYP MACRO_LIBS_TYP
 export RESULTS_DIR := $(BUILD_DIR)
 export REPORTS_DIR
 export SYNTH_SDC = $(CONSTRAINTS_DIR)/$(DESIGN)_func.sdc
 
 KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+CORNER_FILES = $(KIT_FILES) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 FUNC_SDC_FILES = $(CONSTRAINTS_DIR)/$(DESIGN).sdc $(CONSTRAINTS_DIR)/$(DESIGN)_func.sdc
 SDC_FILES = $(FUNC_SDC_FILES) $(foreach mode,bist shift,$(CONSTRAINTS_DIR)/$(DESIGN)_$(mode).sdc)
 FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/tools.mk
@@ -48,11 +59,25 @@ $(STAMP_DIR)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
 $(STAMP_DIR)/pdn: $(BUILD_DIR)/2_1_floorplan.odb FORCE
 	$(call stamp,$< flow/pdn.tcl $(FLOW_COMMON),$(LAYOUT))
 $(STAMP_DIR)/scan: $(BUILD_DIR)/2_2_pdn.odb FORCE
-	$(call stamp,$< flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+	$(call stamp,$< flow/scan.tcl flow/regions.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
 $(STAMP_DIR)/place: $(BUILD_DIR)/3_1_scan.odb FORCE
-	$(call stamp,$< flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+	$(call stamp,$< flow/place.tcl flow/regions.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
 $(STAMP_DIR)/timing: $(BUILD_DIR)/3_place.odb FORCE
 	$(call stamp,$< flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES),$(LAYOUT) $(MODES))
+$(STAMP_DIR)/cts: $(BUILD_DIR)/3_place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/clocked.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(CORNER_FILES),$(LAYOUT))
+$(STAMP_DIR)/route: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/clocked.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+$(STAMP_DIR)/eco: $(BUILD_DIR)/5_2_route.odb FORCE
+	$(call stamp,$< flow/eco.tcl flow/clocked.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+$(STAMP_DIR)/final: $(BUILD_DIR)/5_3_eco.odb FORCE
+	$(call stamp,$< flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+$(STAMP_DIR)/final_timing: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$< flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES) $(CORNER_FILES),$(LAYOUT) $(MODES))
+$(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def FORCE
+	$(call stamp,$< flow/gds.py $(CELL_GDS) $(MACRO_GDS),klayout $(GDS_ALLOW_EMPTY))
+$(STAMP_DIR)/views: $(BUILD_DIR)/6_final.odb FORCE
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT))
 
 FORCE:
 
@@ -86,10 +111,56 @@ $(BUILD_DIR)/3_place.def: $(BUILD_DIR)/3_place.odb
 
 $(REPORTS_DIR)/timing.txt: $(STAMP_DIR)/timing
 	@for mode in $(MODES); do \
-	    MODE=$$mode $(call RUN,timing_$$mode) $(LAYOUT) flow/timing.tcl > $(LOG_DIR)/timing_$$mode.log 2>&1 \
+	    MODE=$$mode STAGE=place CORNER=slow $(call RUN,timing_$$mode) $(LAYOUT) flow/timing.tcl > $(LOG_DIR)/timing_$$mode.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/timing_$$mode.log; exit 1; }; \
 	done
-	@for mode in $(MODES); do echo "$$mode: `head -2 $(REPORTS_DIR)/timing_$$mode.rpt | tr '\n' ' '`"; done | tee $@
+	@cat $(foreach mode,$(MODES),$(REPORTS_DIR)/timing_place_$(mode)_slow.txt) | tee $@
+
+$(BUILD_DIR)/4_cts.odb: $(STAMP_DIR)/cts
+	$(call RUN,cts) $(LAYOUT) flow/cts.tcl > $(LOG_DIR)/cts.log 2>&1 || { tail -20 $(LOG_DIR)/cts.log; exit 1; }
+	@grep "^worst\|^tns" $(LOG_DIR)/cts.log; cat $(LOG_DIR)/cts.time
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMP_DIR)/route
+	$(call RUN,route) $(LAYOUT) flow/route.tcl > $(LOG_DIR)/route.log 2>&1 || { tail -20 $(LOG_DIR)/route.log; exit 1; }
+	@grep "GRT-9010\|Number of violations\|ANT-0002" $(LOG_DIR)/route.log | tail -4; cat $(LOG_DIR)/route.time
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMP_DIR)/eco
+	$(call RUN,eco) $(LAYOUT) flow/eco.tcl > $(LOG_DIR)/eco.log 2>&1 || { tail -20 $(LOG_DIR)/eco.log; exit 1; }
+	@grep "ECO\|nothing fails\|nets touched" $(LOG_DIR)/eco.log; cat $(LOG_DIR)/eco.time
+
+FINAL_FILES = $(foreach suffix,def v sdc spef,$(BUILD_DIR)/6_final.$(suffix))
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
+	$(call RUN,final) $(LAYOUT) flow/final.tcl > $(LOG_DIR)/final.log 2>&1 || { tail -20 $(LOG_DIR)/final.log; exit 1; }
+	@cat $(LOG_DIR)/final.time
+
+$(FINAL_FILES): $(BUILD_DIR)/6_final.odb
+
+# Each mode and corner is timed in a session of its own, two at a time.
+ROUTED_TIMING = $(foreach mode,$(MODES),$(foreach corner,slow fast,$(mode)_$(corner)))
+
+$(REPORTS_DIR)/timing_final.txt: $(STAMP_DIR)/final_timing
+	@printf '%s\n' $(ROUTED_TIMING) | xargs -P 2 -I{} sh -c 'case={}; \
+	    MODE=$${case%_*} STAGE=final CORNER=$${case#*_} $(LAYOUT) flow/timing.tcl > $(LOG_DIR)/timing_final_$$case.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/timing_final_$$case.log; exit 1; }'
+	@cat $(foreach case,$(ROUTED_TIMING),$(REPORTS_DIR)/timing_final_$(case).txt) | tee $@
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
+	$(call RUN,gds) klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD_DIR)/6_final.def -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" -rd gds_files="$(CELL_GDS) $(MACRO_GDS)" \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$@ -r flow/gds.py > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -1 $(LOG_DIR)/gds.log; cat $(LOG_DIR)/gds.time
+
+VIEWS_DIR = $(BUILD_DIR)/views
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
+	@for corner in $(CORNERS); do \
+	    CORNER=$$corner $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_FILES) $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
 
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
@@ -99,7 +170,7 @@ BAD_CASE = tests/cases/floorplan_55
 BAD_DIR = $(BUILD_DIR)/cases/floorplan_55
 
 $(STAMP_DIR)/bad_case: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$< $(BAD_CASE)/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
+	$(call stamp,$< $(BAD_CASE)/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/place.tcl flow/regions.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES),$(LAYOUT))
 
 $(BAD_DIR)/3_place.def: $(STAMP_DIR)/bad_case
 	@mkdir -p $(BAD_DIR)/reports
@@ -118,22 +189,47 @@ check-floorplan: $(BUILD_DIR)/3_place.def $(BAD_DIR)/3_place.def
 	@grep FAIL $(LOG_DIR)/check_bad_case.log
 	@echo "$(BAD_CASE) fails as it must"
 
+# The routed check fails on a bad macro, an open supply, an unrouted net, a router DRC marker, an unconstrained
+# endpoint, a constraint that matches nothing, or negative slack that signoff/pending does not name.
+check-routed: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
+	@if grep -h "not found\.\|does nothing" $(foreach case,$(ROUTED_TIMING),$(LOG_DIR)/timing_final_$(case).log); then \
+	    echo "a constraint matches nothing"; exit 1; \
+	fi
+	$(LAYOUT) flow/check_routed.tcl > $(LOG_DIR)/check_routed.log 2>&1 || { grep "FAIL\|Error" $(LOG_DIR)/check_routed.log | head -40; exit 1; }
+	@grep "routed check" $(LOG_DIR)/check_routed.log
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with the scan outputs taken off both.
+equiv: $(BUILD_DIR)/6_final.v
+	$(call RUN,equiv) $(EQUIVALENCE) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_stages $(BUILD_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
+	@tail -2 $(LOG_DIR)/equiv.log; cat $(LOG_DIR)/equiv.time
+
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
-pictures: $(BUILD_DIR)/3_place.def
-	DEF=$< $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+pictures: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def
+	DEF=$< STAGE=place $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+	DEF=$(BUILD_DIR)/6_final.def STAGE=final $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
 
 # TARGETS
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_pdn.odb
 place: $(BUILD_DIR)/3_place.def $(REPORTS_DIR)/timing.txt
-ci-flow: place check-floorplan
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
+final: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
+gds: $(BUILD_DIR)/6_final.gds
+views: $(VIEWS_DIR)/$(DESIGN).lef
+ci-flow: place check-floorplan check-routed equiv
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: synth floorplan place ci-flow check-floorplan pictures tool-versions
+.PHONY: synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
+    tool-versions
 
 include verify.mk
 include tools/checks.mk

@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
     if {[regexp $hist_pattern $name -> index]} {
         set north [expr {$index < 2}]
         set facing [expr {$index % 2 ? "MX" : "R0"}]
-        set in_zone [expr {$x1 >= $core_x1 - 0.01 && $x2 <= $core_x1 + [um [$hist_master getWidth]] + 0.5}]
+        set in_zone [expr {$x1 >= $core_x1 - 0.01 && $x2 <= $core_x1 + $hist_west_gap + [um [$hist_master getWidth]] + 0.5}]
         if {$north} {
             set in_zone [expr {$in_zone && $y1 >= $core_y2 - $hist_pairs - 0.5 && $y2 <= $core_y2 + 0.01}]
         } else {

@@ -55,12 +55,13 @@ set table_block [expr {4 * $table_w + 3 * $table_gap}]
 # Macro boxes in core coordinates, {kind index orient x y w h}. The histogram pairs face their channels at the
 # north and south of the west zone, and the two table pair-rows are flush with the north and south edges.
 proc arrangement {width height} {
-    global hist_w hist_h table_w table_h table_gap hist_channel table_channel east_strip table_block
+    global hist_w hist_h table_w table_h table_gap hist_channel table_channel east_strip table_block hist_west_gap
     set boxes {}
-    lappend boxes [list hist 0 R0 0 [expr {$height - $hist_h}] $hist_w $hist_h]
-    lappend boxes [list hist 1 MX 0 [expr {$height - 2 * $hist_h - $hist_channel}] $hist_w $hist_h]
-    lappend boxes [list hist 2 R0 0 [expr {$hist_h + $hist_channel}] $hist_w $hist_h]
-    lappend boxes [list hist 3 MX 0 0 $hist_w $hist_h]
+    set x $hist_west_gap
+    lappend boxes [list hist 0 R0 $x [expr {$height - $hist_h}] $hist_w $hist_h]
+    lappend boxes [list hist 1 MX $x [expr {$height - 2 * $hist_h - $hist_channel}] $hist_w $hist_h]
+    lappend boxes [list hist 2 R0 $x [expr {$hist_h + $hist_channel}] $hist_w $hist_h]
+    lappend boxes [list hist 3 MX $x 0 $hist_w $hist_h]
     set x0 [expr {$width - $east_strip - $table_block}]
     foreach pair {0 1} {
         if {$pair == 0} {
@@ -91,6 +92,7 @@ proc blocked_area {width height} {
     foreach box [arrangement $width $height] {
         lassign $box kind index orient x y w h
         set x1 [expr {max(0.0, floor(($x - $macro_halo) / $track_pitch_x) * $track_pitch_x)}]
+        if {$kind eq "hist"} { set x1 0.0 }
         set y1 [expr {max(0.0, floor(($y - $macro_halo) / $row_height) * $row_height)}]
         set x2 [expr {min($width, ceil(($x + $w + $macro_halo) / $track_pitch_x) * $track_pitch_x)}]
         set y2 [expr {min($height, ceil(($y + $h + $macro_halo) / $row_height) * $row_height)}]
@@ -125,7 +127,7 @@ proc blocked_area {width height} {
 # at that minimum and the height alone gives the rows, so the engine band and the window zone shrink.
 set row_need [expr {$scan_area / $target_utilization}]
 set row_height [expr {[$scan_master getHeight] / double($dbu)}]
-set min_width [expr {$hist_w + $centre_min + $table_block + $east_strip}]
+set min_width [expr {$hist_west_gap + $hist_w + $centre_min + $table_block + $east_strip}]
 proc width_for {height} {
     global die_aspect core_margin_x core_margin_y min_width
     return [expr {max($min_width, $die_aspect * ($height + 2 * $core_margin_y) - 2 * $core_margin_x)}]
@@ -144,7 +146,7 @@ set core_h [expr {ceil($high / $row_height) * $row_height}]
 set core_w [expr {ceil([width_for $core_h] / $track_pitch_x) * $track_pitch_x}]
 set blocked [blocked_area $core_w $core_h]
 set rows_area [expr {$core_w * $core_h - $blocked}]
-set centre [expr {$core_w - $hist_w - $table_block - $east_strip}]
+set centre [expr {$core_w - $hist_west_gap - $hist_w - $table_block - $east_strip}]
 set engine_band [expr {$core_h - 4 * $table_h - 2 * $table_channel}]
 set window_zone [expr {$core_h - 4 * $hist_h - 2 * $hist_channel}]
 set die_w [expr {$core_w + 2 * $core_margin_x}]
@@ -206,6 +208,21 @@ foreach inst [$block getInsts] {
 if {$placed != 20} { error "placed $placed macros, expected 20" }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The strip between the core edge and the histogram macros is left to the routes that pass their west ends.
+set gap_edge [expr {round(($core_margin_x + $hist_west_gap - $macro_halo) * $dbu) + 1}]
+foreach row [$block getRows] {
+    if {[[$row getBBox] xMax] <= $gap_edge} { odb::dbRow_destroy $row }
+}
+
+# The east strip beside the inner macro rows carries the costs from each channel's east mouth down to the
+# FIFO. A soft blockage keeps the FIFO out of it, and repair buffers may still go there.
+set strip_x1 [expr {$core_margin_x + $core_w - $east_strip + $macro_halo}]
+set strip_x2 [expr {$core_margin_x + $core_w}]
+foreach {y1 y2} [list [expr {$core_h - 2 * $table_h - $table_channel}] [expr {$core_h - $table_h - $table_channel}] \
+        [expr {$table_h + $table_channel}] [expr {2 * $table_h + $table_channel}]] {
+    create_blockage -soft -region [list $strip_x1 [expr {$core_margin_y + $y1}] $strip_x2 [expr {$core_margin_y + $y2}]]
+}
+
 set rows_area 0.0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -257,7 +274,7 @@ set ring_pins [concat {ring_clk ring_rst_n ring_in_valid} [bus ring_in_data 8] {
 set test_pins [concat {jtag_tck jtag_trst_n jtag_tms jtag_tdi jtag_tdo scan_mode scan_en} [bus scan_in 8] [bus scan_out 8]]
 set south_count [expr {[llength $ring_pins] + [llength $test_pins] + 2}]
 set pitch [expr {min($south_pin_pitch, floor(0.9 * $centre / $south_count / $track_pitch_x) * $track_pitch_x)}]
-set centre_middle [snap [expr {$core_margin_x + $hist_w + $centre / 2}] $track_pitch_x]
+set centre_middle [snap [expr {$core_margin_x + $hist_west_gap + $hist_w + $centre / 2}] $track_pitch_x]
 pins_along [list rst_n clk] south [expr {$centre_middle - $pitch / 2}] $pitch
 pins_along [lreverse $ring_pins] south [expr {$centre_middle - $pitch * ([llength $ring_pins] + 0.5)}] $pitch
 pins_along $test_pins south [expr {$centre_middle + 1.5 * $pitch}] $pitch

@@ -5,5 +5,13 @@ set results $env(RESULTS_DIR)
 set reports $env(REPORTS_DIR)
 file mkdir $reports
 
-read_liberty $env(CELL_LIB_SLOW)
-foreach lib $env(MACRO_LIBS_SLOW) { read_liberty $lib }
+# LIBRARIES
+# A script names its corners before it sources this file; placement and earlier steps time the slow one.
+if {![info exists corners]} { set corners slow }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set name [string toupper $corner]
+    read_liberty {*}$scope $env(CELL_LIB_$name)
+    foreach lib $env(MACRO_LIBS_$name) { read_liberty {*}$scope $lib }
+}

@@ -6,7 +6,12 @@ set_dont_use $layout_dont_use
 set_routing_layers -signal [join $signal_layers -]
 
 # GLOBAL PLACEMENT
+# AND-OR cells make up the multiplexers of the window, the selectors and the engine's marginal taps, and
+# pack four inputs into little width. A site of room on each side keeps their pins reachable.
+set_placement_padding -masters $mux_cells -left 1 -right 1
+source flow/regions.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+release_regions
 
 # REPAIR
 # The scan enable reaches every flop and clock gate, so its tree comes from the fanout repair here.

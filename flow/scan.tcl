@@ -38,7 +38,9 @@ global_connect
 note "$swapped flops swapped to $scan_flop"
 
 # FIRST GLOBAL PLACEMENT
+source flow/regions.tcl
 global_placement -density $place_density -random_seed $place_seed
+release_regions
 
 # DOMAINS
 proc flops_of {option clock} {

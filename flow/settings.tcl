@@ -25,8 +25,9 @@ set die_aspect 1.5
 set core_margin_x 20.16                 ;# 42 sites
 set core_margin_y 22.68                 ;# 6 rows
 set macro_halo 10.0
-set hist_channel 100.0
-set table_channel 90.0
+set hist_channel 150.0
+set hist_west_gap 20.16                 ;# 42 sites of routes past the west ends
+set table_channel 130.0
 set table_gap 12.0
 set east_strip 100.0
 set centre_min 150.0
@@ -62,8 +63,30 @@ set core_chains 6
 set sync_pairs {{stage1_q stage2_q}}   ;# flops of sync_bit and reset_sync
 
 # PLACEMENT
-set place_density 0.70
+set mouth_depth 150.0                   ;# west mouth registers of a table channel
+set front_reach 100.0                   ;# window zone, past the histogram macros into the centre zone
+set control_height 300.0                ;# sequencer and BIST control, centre of the centre zone
+set place_density uniform
+set mux_cells sg13g2_a22oi_1
 set place_seed 1
+
+# CLOCK TREE AND REPAIR
+set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
+set cts_max_skew 0.15
+set macro_clock_lead 0.3
+set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
+set setup_margin 0.0
+set hold_margin 0.02
+
+# ROUTING
+set global_route_layers {Metal2 Metal5}
+# Capacity kept back by layer. Metal2 carries the pin access of cells and macros.
+set global_route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_margin 30                   ;# percent below the antenna ratios
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set global_route_iterations 100
+set route_seed 1
+set rcx_rules $env(PLATFORM_DIR)/rcx_patterns.rules
 
 # TEST CASES
 # A case under tests/cases may replace any of these for its own run.
