@@ -5,7 +5,8 @@ The architecture was checked against the requirements by working concrete
 cases through it and recomputing its budgets. Each row below
 is a fault shown by such a case, with the fix now in ``spec.rst`` and
 ``interface.rst`` and the run that covers it. Runs named ``+test=NAME`` are
-testbench runs. Nothing has run yet, so every outcome is planned.
+testbench runs. Outcomes are those of the RTL and layout at the commit that
+last changed this table; runs/ holds the layout figures.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +27,10 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - A 256-cycle clear on all eight histogram ports after every core reset
        and BIST run. TABLE_VALID, and a matching pass without a valid table
        is refused.
-     - ``+test=resets`` (core reset in mid-pass, then a histogram pass and a
+     - ``+test=reset`` (core reset in mid-pass, then a histogram pass and a
        rebuild against the model), ``+test=bist`` (a pass right after BIST),
        netlist runs from a random start state
-     - planned
+     - pass on RTL
    * - R2
      - On the first beat of a line with D0 = 40, lane 0 selects entry 43,
        which is not part of the line. With 5-bit buses the pair is counted
@@ -40,7 +41,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        4095.
      - ``+test=linestart`` (priors 0 to 255 on the first beats of short and
        long lines)
-     - planned
+     - pass on RTL
    * - R3
      - A toggle pass request left at 1 is cleared by ``ring_rst_n`` or
        ``rst_n`` alone, and the edge detector starts a pass with reset
@@ -50,9 +51,9 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - Four-phase request and acknowledge for pass and BIST. A reset of the
        requester only withdraws. Configuration is copied on acceptance, and a
        request waits through a rebuild or clear.
-     - ``+test=handshake`` (each reset alone in each cycle of both
+     - ``+test=handshake_pass`` and ``+test=handshake_bist`` (each reset alone in each cycle of both
        handshakes, a request during a rebuild)
-     - planned
+     - pass on RTL
    * - R4
      - The ``pix_last`` beat is taken at cycle t and its pixel 3 reads the
        tables until about t + 19, while the rebuild starts writing them near
@@ -60,9 +61,9 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - serious
      - The rebuild starts only after the last lookup has read its macro and
        the last histogram write has landed.
-     - ``+test=onebeat`` (one-beat matching pass with ACCUM and
+     - ``+test=stall`` (one-beat matching pass with ACCUM and
        ``cost_ready`` low across ``pix_last``)
-     - planned
+     - pass on RTL
    * - R5
      - Clears placed behind the gather need 4,032 histogram port operations,
        504 cycles instead of 256, and the rebuild takes about 1,044 cycles
@@ -71,7 +72,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - The gather only reads. The histograms are zeroed behind the later
        reads, now port B behind the joint pass.
      - ``+test=hist`` (REBUILD_CYCLES against the limit)
-     - planned
+     - pass, 909 of 973.7 cycles
    * - R6
      - In shift mode a falling-edge flop at the end of chain 7 launches
        ``scan_out[7]`` at 50 ns, arriving at about 51.2 ns against 47 ns
@@ -82,7 +83,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        ``scan_in[7]`` referred to the falling edge.
      - scan shift simulation of chain 7 on the final netlist, shift-mode
        sign-off
-     - planned
+     - pass, shift check of chain 7 on the placed netlist; shift sign-off slack positive (r02)
    * - R7
      - Shifting 0101 into chain 0 puts a 0 on the second stage of the
        ``rst_n`` synchronizer, which clears every core flop in mid-shift.
@@ -92,7 +93,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        the shift mode holds the reset pins inactive.
      - scan shift simulation of every chain, alternating and random
        patterns
-     - planned
+     - pass, shift check of all eight chains on the placed netlist
    * - R8
      - BIST started from idle finds the macro and comparator clock gates
        closed, so all 20 macros fail.
@@ -100,7 +101,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - The BIST busy signal opens every clock gate that BIST needs.
      - ``+test=bist`` from idle through the TAP, on RTL and the final
        netlist, with one macro made to fail
-     - planned
+     - pass on RTL; final netlist not yet run
    * - R9
      - Four 416.64 um macros and their gaps fill the table zone, so the
        channels do not open east. The north channel lies at least 694 um
@@ -112,7 +113,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        table-write traffic entering at the west mouths.
      - placed and globally routed layout without overflow, congestion map
        in runs/, cost-port timing at the slow corner
-     - planned
+     - routed with no overflow and no router DRC (r02, r04 flow); cost-port timing met at the slow corner
    * - R10
      - A cost pass reads 16 macros a cycle (about 576 pJ), while a rebuild
        writes all 16 a cycle and works the histograms (about 755 pJ), so
@@ -122,7 +123,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        at each workload's own power.
      - ``+test=rebuild_loop`` power and drop run beside the
        ``+test=workload`` one
-     - planned
+     - not run yet (power and drop not measured)
    * - R11
      - Each flop grows by 16.33 um2 in the scan swap, 0.53 points per 1,000
        flops, so 16,000 to 26,000 flops start at 70 to 76% instead of 62%.
@@ -130,7 +131,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - The outline is solved with every flop as its scan version, and
        utilization is measured after the swap.
      - floorplan check in CI
-     - planned
+     - pass, 61.9% in the CI floorplan check
    * - R12
      - The macro-input hold was thought to grow with an early macro clock,
        which in fact eases it. Up to 1.4 ns of macro hold remains at the
@@ -138,7 +139,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - minor
      - A delay cell on each macro input, with the macro clock early.
      - hold sign-off at both corners
-     - planned
+     - hold met at both corners in the flow and in sign-off (r02)
    * - R13
      - The 3:1 forwarding mux is enough only while the incrementer's
        register drives ``B_DIN``. Another register on the write path adds a
@@ -146,20 +147,20 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - minor
      - ``wr_q`` drives ``B_DIN`` directly, stated as a rule of the lane.
      - ``+test=repeat``
-     - planned
+     - pass on RTL
    * - R14
      - The port budgets left out the 3% uncertainty.
      - minor
      - 4.36 ns in and 3.96 ns out.
      - port budgets in sign-off at the slow corner
-     - planned
+     - pass, sdc and constrained checks of the early sign-off
    * - R15
      - The window-to-lane routes are 2.6 to 3.1 mm, not 1.8 mm, and do not
        fit one cycle.
      - minor
      - Register stages on the way and at each channel's west mouth.
      - slow-corner timing after routing
-     - planned
+     - placed and routed with the stages (r04)
    * - S1
      - Pairs 0 and 3 hit word X, and pairs 1 and 2 other words. Pair 3 reads
        at the edge where pair 0 writes, so its data is undefined, and a lane
@@ -171,7 +172,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        its 3:1 mux.
      - ``+test=repeat`` (repeats at distances 1, 2 and 3 against the model,
        with unknown data returned on a same-edge read)
-     - planned
+     - pass on RTL
    * - S2
      - A pass request waits during a rebuild and ``rst_n`` is pulsed alone.
        The core waits to see the request low and the ring holds it high, so
@@ -182,9 +183,9 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - After the synchronizers refill, a request already high is
        acknowledged without running (ABORTED for a pass), and the
        acknowledge drops when the request falls.
-     - ``+test=resets`` and ``+test=handshake`` (core reset with each
+     - ``+test=reset`` and ``+test=handshake_pass`` and ``+test=handshake_bist`` (core reset with each
        request up, in each of the three cases)
-     - planned
+     - pass on RTL
    * - S3
      - ``ring_rst_n`` falls as a matching request reaches the core's
        synchronizer. Request and configuration clear at once, but the
@@ -193,9 +194,9 @@ testbench runs. Nothing has run yet, so every outcome is planned.
      - serious
      - The configuration is copied first, and the request is accepted only
        if still high four cycles later. Else the copy is discarded.
-     - ``+test=handshake`` (ring reset in each cycle of the request
+     - ``+test=handshake_pass`` and ``+test=handshake_bist`` (ring reset in each cycle of the request
        crossing)
-     - planned
+     - pass on RTL
    * - S4
      - With TCK stopped, a TRST pulse is followed by TMS = 0, 1, 0, 0 to reach
        Shift-DR. A release synchronizer keeps the TAP in reset through two
@@ -203,9 +204,9 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        TMS are in Shift-DR.
      - serious
      - TRST resets the TAP directly, and TMS is at 1 while TRST rises.
-     - ``+test=resets`` (TRST with TCK stopped, then IDCODE read with no
+     - ``+test=reset`` (TRST with TCK stopped, then IDCODE read with no
        TMS-high preamble)
-     - planned
+     - pass on RTL
    * - S5
      - The gather's row filter writes 72 bits a cycle into table-macro
        scratch over a 32-bit broadcast, 576 cycles. With the column filter
@@ -219,7 +220,7 @@ testbench runs. Nothing has run yet, so every outcome is planned.
        plus its pipeline cycles for every COLUMNS.
      - ``+test=hist`` (REBUILD_CYCLES against the limit),
        ``+test=rebuild_loop``
-     - planned
+     - pass, 909 of 973.7 cycles
 
 The engine schedule adopted for S5 changes the architecture and has not yet
 been checked in the same way.
