@@ -9,7 +9,7 @@ if {$env(STAGE) eq "place"} {
     save_image -resolution 2.0 $pictures/placed.png
 
     # The estimate of routing demand before global routing.
-    save_image -resolution 2.0 \
+    save_image -width 800 \
         -display_option [list {Heat Maps/Estimated Congestion (RUDY)} true] \
         $pictures/congestion.png
 } else {
