@@ -2,5 +2,5 @@ run,commit,RTL,stage reached,WNS (ns),TNS (ns),hold (ns),overflow,router DRC,are
 r01,e1719ff,COLUMNS 6,placement,-0.141,-0.456,not judged,13372 (trial route),not run,1890679
 r02,none (working tree between e1719ff and a4317ae),engine before the pipeline change,routed and GDS,+0.365 (sign-off +0.303),0,+0.085 (sign-off +0.043),0,0,2603400
 r03,a4317ae,COLUMNS 7,placement,-0.643,see record,not judged,not run,not run,1969110
-r04,4c6 (one-hot FIFO read),COLUMNS 7 and one-hot FIFO read,placement,+0.220,0,not judged,not run,not run,1969110
-r05,this commit,COLUMNS 7,routed (GDS by make gds),+0.431,0,+0.067,0,0,see record
+r04,e72c73c,COLUMNS 7 and one-hot FIFO read,placement,+0.220,0,not judged,not run,not run,1969110
+r05,976e7a1,COLUMNS 7,routed (GDS by make gds),+0.431,0,+0.067,0,0,see record
