@@ -47,3 +47,46 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.done_q", "u_pass.bist_ack_q", "u_pass.pass_ack_q", "u_pass.snap_ack_q", "u_ring.u_regs.pass_req_q", "u_ring.u_regs.snap_req_q", "u_tap.bist_req_q"]
+reason = "four-phase request and acknowledge levels and the held BIST done, each into a sync_bit of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+modes = ["func", "bist"]
+reason = "the core reset pin is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset.stage1_q", "u_ring.u_reset.stage2_q"]
+modes = ["func", "bist"]
+reason = "the ring reset pin is released through its own two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "IEEE 1149.1 has the TAP leave Test-Logic-Reset on the first TCK edge after TRST with TMS held at 1 while TRST rises, so TRST resets the TAP directly with no release synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail_q"]
+to = ["u_tap.status_q"]
+reason = "the fail bits are held while done is high, and the TAP captures them only when its synchronized done is 1"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_pass.snap_rebuild_q", "u_pass.snap_status_q"]
+to = ["u_ring.u_regs.newer_copy_q"]
+reason = "the core holds the snapshot while its acknowledge is up, and the ring copies it only behind the synchronized acknowledge, accepting two equal copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.shift_q", "u_ring.u_regs.offset_q", "u_ring.u_regs.mode_q", "u_ring.u_regs.accum_q"]
+to = ["u_pass.shift_q", "u_pass.offset_q", "u_pass.mode_q", "u_pass.accumulate_q"]
+reason = "the configuration is held while the pass request is up and is copied behind the synchronized request, which is checked again four cycles later"
