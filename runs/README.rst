@@ -17,3 +17,4 @@ Records
 - ``r02_first_route.rst``: first route to GDS and the first sign-off of timing and layout.
 - ``r03_placement_columns7.rst``: placement at COLUMNS 7, the FIFO read path and its fix (r04).
 - ``r05_route_columns7.rst``: the first route of the committed RTL.
+- ``r06_first_signoff.rst``: the first whole sign-off, the idle ratio and what was not run.

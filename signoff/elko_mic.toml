@@ -4,6 +4,9 @@ patience = 4
 
 [vars]
 layout = "build/elko_mic"
+power_run = "test=workload"
+power_from = "workload_start_ns"
+power_to = "workload_end_ns"
 
 [files]
 synth = "$layout/1_synth.v"
@@ -44,9 +47,9 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 # POWER
 [power]
 mode = "func"
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # CROSSINGS
 [[crossing]]
