@@ -14,8 +14,13 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# The whole sign-off from the GDS, then the project's own checks. The idle power run uses the same
+# configuration with the idle run as its workload.
+signoff: gds scan-check xcheck
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -D power_run=test=idle -D power_from=idle_start_ns \
+	    -D power_to=idle_end_ns --only power --out build/signoff-idle
+	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv build/signoff/elko_mic/power/instances.tsv
 
 ci: model signoff-ci ci-flow early scan-check xcheck
 
