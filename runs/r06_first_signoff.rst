@@ -31,9 +31,10 @@ sdc            PASS
 ir             PASS    VDD 1.52%, VSS 1.46% at the workload's own power (limit 1.6%)
 rtl            PASS
 routing        PASS
+lvs            PASS    11 items; the kit's macros are black boxes
 =============  ======  =====================================================================
 
-DRC and LVS had not given a verdict when this record was written.
+DRC had not given a verdict when this record was written.
 
 The idle run (``-D power_run=test=idle``, power only) gave 2.5 mW; ``scripts/idle_ratio.py``
 reads the two instance tables and gives 2.541 mW of idle standard-cell power against 86.433 mW
