@@ -550,10 +550,10 @@ module elko_mic_tb;
                  value, cost_next);
     endtask
 
-    task automatic run_scenario(input string name, input bit overlap = 1'b0);
+    task automatic run_scenario(input string name);
         load_scenario(name);
         for (int p = 0; p < pass_total; p++)
-            run_pass(p, !overlap || p == pass_total - 1);
+            run_pass(p);
     endtask
 
     // RESETS
@@ -819,8 +819,6 @@ module elko_mic_tb;
         int          index;
         logic [19:0] expected_fail;
         logic [63:0] data_out;
-        logic [3:0]  captured;
-        bit          ok;
 
         // identification and bypass
         check_idcode(1'b0);
@@ -847,7 +845,7 @@ module elko_mic_tb;
             else
                 fail($sformatf("cannot tell the FAIL bit of %s", fault));
         end
-        run_bist(20'h0 | expected_fail);
+        run_bist(expected_fail);
         if (expected_fail != 20'h0)
             return;
         run_bist(20'h0);
@@ -1345,17 +1343,17 @@ module elko_mic_tb;
         $display("[%0t] test %s, core clock %0.3f ns", $realtime, test_name, clk_period);
 
         case (test_name)
-            "workload": limit_ns = 400.0e3;
-            "hist": limit_ns = 200.0e3;
+            "workload": limit_ns = 200.0e3;
+            "hist": limit_ns = 100.0e3;
             "repeat": limit_ns = 1500.0e3;
-            "linestart": limit_ns = 600.0e3;
-            "stall": limit_ns = 400.0e3;
-            "reset": limit_ns = 600.0e3;
-            "handshake_pass": limit_ns = 1500.0e3;
-            "handshake_bist": limit_ns = 2000.0e3;
-            "bist": limit_ns = 600.0e3;
+            "linestart": limit_ns = 500.0e3;
+            "stall": limit_ns = 200.0e3;
+            "reset": limit_ns = 300.0e3;
+            "handshake_pass": limit_ns = 1200.0e3;
+            "handshake_bist": limit_ns = 4000.0e3;
+            "bist": limit_ns = 500.0e3;
             "idle": limit_ns = 100.0e3;
-            "rebuild_loop": limit_ns = 300.0e3;
+            "rebuild_loop": limit_ns = 200.0e3;
             default: limit_ns = 1.0;
         endcase
 

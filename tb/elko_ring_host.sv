@@ -9,7 +9,6 @@ module elko_ring_host (
     input  logic [7:0] ring_out_data
 );
 
-    localparam logic [1:0] OP_EMPTY = 2'b00;
     localparam logic [1:0] OP_WRITE = 2'b01;
     localparam logic [1:0] OP_READ = 2'b10;
     localparam logic [1:0] OP_RESPONSE = 2'b11;
