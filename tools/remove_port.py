@@ -10,7 +10,11 @@ if port not in ports:
     sys.exit(f"{netlist} has no port {port}")
 ports.remove(port)
 text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
-text, count = re.subn(rf"^(\s*)output(\s+(\[[^\]]*\]\s+)?){re.escape(port)};", rf"\1wire\2{port};", text, count=1, flags=re.M)
-if count != 1:
+declaration = re.compile(rf"^(\s*)output(\s+(\[[^\]]*\]\s+)?){re.escape(port)};\n", re.M)
+if not declaration.search(text):
     sys.exit(f"no output declaration of {port}")
+if re.search(rf"^\s*wire(\s+\[[^\]]*\])?\s+{re.escape(port)};", text, re.M):
+    text = declaration.sub("", text, count=1)
+else:
+    text = declaration.sub(rf"\1wire\2{port};\n", text, count=1)
 open(out, "w").write(text)

@@ -18,12 +18,14 @@ set_tie_cells -high $tie_high -low $tie_low
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
-read_rtl -top $env(DESIGN) {*}$env(RTL_FILES)
+read_rtl -undefined fixed -top $env(DESIGN) {*}$env(RTL_FILES)
 link_design $env(DESIGN)
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # MAPPING
-synthesize -stages $out/1_stages
+# The word-level reference keeps the registers' names, so that the equivalence check can pair them. It needs a
+# fixed value wherever the RTL leaves one open, such as a read past the last FIFO entry.
+synthesize -stages $out/1_stages -words $out/1_words.v
 write_netlist $out/1_synth.v
 
 # REPORTS
