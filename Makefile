@@ -199,9 +199,9 @@ check-routed: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
 	@grep "routed check" $(LOG_DIR)/check_routed.log
 
 # EQUIVALENCE
-# The last netlist of the flow against the RTL, with the scan outputs taken off both.
+# The last netlist of the flow against the RTL as synthesis read it, with the scan outputs taken off both.
 equiv: $(BUILD_DIR)/6_final.v
-	$(call RUN,equiv) $(EQUIVALENCE) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_stages $(BUILD_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 \
+	$(call RUN,equiv) $(EQUIVALENCE) $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_words.v $(BUILD_DIR)/equiv > $(LOG_DIR)/equiv.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/equiv.log; exit 1; }
 	@tail -2 $(LOG_DIR)/equiv.log; cat $(LOG_DIR)/equiv.time
 

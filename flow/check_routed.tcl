@@ -85,7 +85,11 @@ set antennas [check_antennas]
 if {$antennas} { fail "$antennas antenna violations" }
 
 # SLACK
-# A negative slack passes only where signoff/pending names it, as elko_mic:slack:setup/MODE/CORNER or wider.
+# A negative slack passes only where signoff/pending names it, as elko_mic:slack:setup/MODE/CORNER or wider,
+# with the corner named after the cell library, as sign-off names it.
+foreach corner {slow fast} {
+    set library_corner($corner) [regsub {^sg13g2_stdcell_(.*)\.lib$} [file tail $env(CELL_LIB_[string toupper $corner])] {\1}]
+}
 set excused {}
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -116,8 +120,8 @@ foreach {mode corner} [concat {*}[lmap mode $env(MODES) { list $mode slow $mode 
         continue
     }
     if {$ends ne "all ends constrained"} { fail "$mode $corner has unconstrained endpoints" }
-    if {$setup < 0 && ![excused setup/$mode/$corner]} { fail "$mode $corner setup slack $setup ns" }
-    if {$hold < 0 && ![excused hold/$mode/$corner]} { fail "$mode $corner hold slack $hold ns" }
+    if {$setup < 0 && ![excused setup/$mode/$library_corner($corner)]} { fail "$mode $corner setup slack $setup ns" }
+    if {$hold < 0 && ![excused hold/$mode/$library_corner($corner)]} { fail "$mode $corner hold slack $hold ns" }
 }
 
 if {$failures} {

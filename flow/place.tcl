@@ -13,6 +13,11 @@ source flow/regions.tcl
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 release_regions
 
+# PORT BUFFERS
+# Every switching port gets a cell of its own next to its pin. The regions are released first, because a
+# region would keep these buffers away from the pins in its zone.
+buffer_ports
+
 # REPAIR
 # The scan enable reaches every flop and clock gate, so its tree comes from the fanout repair here.
 estimate_parasitics -placement
