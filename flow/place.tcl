@@ -18,6 +18,13 @@ release_regions
 # region would keep these buffers away from the pins in its zone.
 buffer_ports
 
+# Timing repair in later stages removes a port's buffer where it sees no gain (jtag_trst_n lost its own in
+# the tree stage), so the net between each switching port and its buffer is left alone from here on.
+foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {[$net getSigType] eq "SIGNAL" && [$port getName] ni $clock_ports} { $net setDoNotTouch 1 }
+}
+
 # REPAIR
 # The scan enable reaches every flop and clock gate, so its tree comes from the fanout repair here.
 estimate_parasitics -placement

@@ -69,6 +69,7 @@ set control_height 300.0                ;# sequencer and BIST control, centre of
 set place_density uniform
 set mux_cells sg13g2_a22oi_1
 set place_seed 1
+set clock_ports {clk ring_clk jtag_tck}   ;# the clock tree builder owns these nets
 
 # CLOCK TREE AND REPAIR
 set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree too
