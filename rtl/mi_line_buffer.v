@@ -40,12 +40,18 @@ module mi_line_buffer #(
     generate
         for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot
             reg [16*WIDTH-1:0] row_q;
+            integer            word;
 
+            // Each word is written through its own decoded enable and a constant select.
+            // Yosys lowers a variable select on the left to a part-select with a negative
+            // base, which Verilator then writes as zero to every word but word 0.
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     row_q <= {(16*WIDTH){1'b0}};
                 else if (write && slot_q[slot])
-                    row_q[word_q*WIDTH +: WIDTH] <= write_data;
+                    for (word = 0; word < 16; word = word + 1)
+                        if (word_q == word)
+                            row_q[word*WIDTH +: WIDTH] <= write_data;
             end
 
             assign slot_words[slot*WIDTH +: WIDTH] = row_q[word_q*WIDTH +: WIDTH];
