@@ -14,6 +14,9 @@ if {$setup_slack >= 0 && $hold_slack >= 0} {
     puts "nothing fails, so the routed database stands"
     file copy -force $results/5_2_route.odb $results/5_3_eco.odb
     file copy -force $results/5_2_route.spef $results/5_3_eco.spef
+    # A copy keeps its source's date, which would leave the stage older than its inputs.
+    file mtime $results/5_3_eco.odb [clock seconds]
+    file mtime $results/5_3_eco.spef [clock seconds]
     exit
 }
 

@@ -68,6 +68,41 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# TAP FEED
+# Next to its landing a tap strap stands a few millivolts above the straps beside it, and the Metal1 rails
+# tied to both carried up to 94% of their DC limit at 1.25 times the cost-pass power. Within
+# tap_feed_clearance of the die edge, the tap straps therefore drop no stack to the rails.
+set die_y1 [$die yMin]
+set die_y2 [$die yMax]
+set clearance [expr {round($tap_feed_clearance * $dbu)}]
+set removed 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} { set via [$wire getTechVia] }
+                if {[[$via getTopLayer] getName] eq "TopMetal2"} continue
+            } elseif {[$wire getWireShapeType] ne "DRCFILL"} {
+                continue
+            }
+            set x [expr {([$wire xMin] + [$wire xMax]) / 2 / double($dbu)}]
+            set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            if {$y - $die_y1 > $clearance && $die_y2 - $y > $clearance} continue
+            set on_tap 0
+            foreach tap $taps {
+                set centre [expr {[lindex $tap 1] * $tap_step}]
+                if {abs($x - $centre) < $tap_spacing / 2 + $tap_width} { set on_tap 1 }
+            }
+            if {$on_tap} {
+                odb::dbSBox_destroy $wire
+                incr removed
+            }
+        }
+    }
+}
+puts "tap feed: $removed stack shapes removed"
+
 # TAP PINS
 # Each landing is a TopMetal2 pin at the die edge, outside the rings, tied down to its TopMetal1 strap.
 set top_layer [$tech findLayer TopMetal2]

@@ -55,6 +55,7 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set tap_width 8.0
 set tap_spacing 4.0
+set tap_feed_clearance 100.0          ;# no rail stacks under a tap strap this close to its landing
 
 # SCAN
 set scan_flop sg13g2_sdfrbp_1
