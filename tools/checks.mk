@@ -10,14 +10,9 @@ SIMULATE = poppy sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
     $(MACRO_MODELS) $(foreach file,$(CELL_MODELS),-v $(file))
 
 # NETLIST
-# The flow writes no netlist of its placed design yet, so the checks take one from the database.
-SCAN_NETLIST ?= $(CHECKS_DIR)/3_place.v
+# Both checks read the final netlist of the flow, with its clock trees and repair buffers.
+SCAN_NETLIST ?= $(BUILD_DIR)/6_final.v
 SCAN_CHAINS ?= $(BUILD_DIR)/scan_chains.txt
-
-$(CHECKS_DIR)/3_place.v: $(BUILD_DIR)/3_place.odb tests/scan/write_netlist.tcl
-	@mkdir -p $(CHECKS_DIR)
-	LAYOUT_DB=$< NETLIST=$@ $(LAYOUT) tests/scan/write_netlist.tcl > $(CHECKS_DIR)/write_netlist.log 2>&1 \
-	    || { tail -20 $(CHECKS_DIR)/write_netlist.log; exit 1; }
 
 # SCAN SHIFT
 SCAN_CASE = tests/cases/scan_cut
