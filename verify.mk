@@ -1,6 +1,6 @@
 # VERIFICATION AND SIGN-OFF TARGETS
 SIGNOFF_CONFIG = signoff/elko_mic.toml
-SIGNOFF_CHECKS_CI = lock,design,bench,mutants,goals
+SIGNOFF_CHECKS_CI = lock,design,bench,coverage,mutants,goals
 PLACED_DEF = $(BUILD_DIR)/3_place.def
 
 # Reference vectors are generated files: the committed copy must equal what the model writes.
@@ -14,14 +14,36 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
-# The whole sign-off from the GDS, then the project's own checks. The idle power run uses the same
-# configuration with the idle run as its workload.
-signoff: gds scan-check xcheck
+# The whole sign-off from the GDS, then the project's own checks. Two more power runs use the same
+# configuration with another workload: the idle run for the idle ratio, and the sustained rebuild, whose
+# drop sign-off judges and whose segment currents join the current density check. The whole sign-off runs
+# alone, because its own process took 18 GB and was stopped for want of memory beside two power runs.
+SIGNOFF_OUT = build/signoff/$(DESIGN)
+
+signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR)
+
+signoff-idle: gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -D power_run=test=idle -D power_from=idle_start_ns \
 	    -D power_to=idle_end_ns --only power --out build/signoff-idle
-	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv build/signoff/elko_mic/power/instances.tsv
 
-ci: model signoff-ci ci-flow early scan-check xcheck
+signoff-rebuild: gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -D power_run=test=rebuild_loop \
+	    -D power_from=rebuild_start_ns -D power_to=rebuild_end_ns --only power,ir --out build/signoff-rebuild
 
-.PHONY: model signoff-ci early signoff ci
+signoff: gds scan-check xcheck
+	$(MAKE) signoff-idle signoff-rebuild
+	$(MAKE) signoff-full
+	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
+	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
+	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
+
+# Each own power script must fail on its bad input and pass on its good one.
+power-tests:
+	python3 scripts/idle_ratio.py tests/idle/idle_low.tsv tests/idle/busy.tsv
+	! python3 scripts/idle_ratio.py tests/idle/idle_high.tsv tests/idle/busy.tsv
+	bash tests/power/run_tests.sh
+
+ci: model signoff-ci power-tests ci-flow early scan-check xcheck
+
+.PHONY: model signoff-ci early signoff-full signoff-idle signoff-rebuild signoff power-tests ci
