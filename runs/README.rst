@@ -18,3 +18,4 @@ Records
 - ``r03_placement_columns7.rst``: placement at COLUMNS 7, the FIFO read path and its fix (r04).
 - ``r05_route_columns7.rst``: the first route of the committed RTL.
 - ``r06_first_signoff.rst``: the first whole sign-off, the idle ratio and what was not run.
+- ``r07_port_buffers.rst``: a buffer on every port, and the hold miss on a scan input.

@@ -5,3 +5,4 @@ r03,a4317ae,COLUMNS 7,placement,-0.643,see record,not judged,not run,not run,196
 r04,e72c73c,COLUMNS 7 and one-hot FIFO read,placement,+0.220,0,not judged,not run,not run,1969110
 r05,976e7a1,COLUMNS 7,routed (GDS by make gds),+0.431,0,+0.067,0,0,see record
 r06,976e7a1,COLUMNS 7,sign-off of r05,setup met (sign-off),0,-0.0025 (fast corner scan input),0,0,see record
+r07,8d26351,COLUMNS 7,routed (GDS by make gds),+0.181,0,+0.049,0,0,see r05
