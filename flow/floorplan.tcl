@@ -144,6 +144,10 @@ for {set step 0} {$step < 60} {incr step} {
 }
 set core_h [expr {ceil($high / $row_height) * $row_height}]
 set core_w [expr {ceil([width_for $core_h] / $track_pitch_x) * $track_pitch_x}]
+if {[llength $frozen_core] == 2} {
+    note [format "solved core %.2f x %.2f um, frozen core %.2f x %.2f um" $core_w $core_h {*}$frozen_core]
+    lassign $frozen_core core_w core_h
+}
 set blocked [blocked_area $core_w $core_h]
 set rows_area [expr {$core_w * $core_h - $blocked}]
 set centre [expr {$core_w - $hist_west_gap - $hist_w - $table_block - $east_strip}]

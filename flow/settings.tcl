@@ -21,6 +21,8 @@ set track_pitch_y 0.42
 
 # FLOORPLAN
 set target_utilization 0.62
+# The outline was fixed at the RTL freeze. Left empty, the floorplan solves it from the netlist.
+set frozen_core {3027.36 1999.62}
 set die_aspect 1.5
 set core_margin_x 20.16                 ;# 42 sites
 set core_margin_y 22.68                 ;# 6 rows
