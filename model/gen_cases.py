@@ -130,7 +130,11 @@ def workload():
 def hist():
     rng = random.Random(1002)
     passes = [(histogram_config(), scene_pass(rng, [250] * 8, noise=0.08))]
+    passes.append((matching_config(), table_sweep(rng)))
+    return passes
 
+
+def table_sweep(rng):
     # Right bins repeat every 32 pixels, so a pixel with a full window of valid
     # candidates reads every right bin, and left bins cycle through all 32 values.
     beats = []
@@ -145,8 +149,7 @@ def hist():
             else:
                 prior.append(rng.randrange(256))
         beats.append(binned_beat(rng, left_bins, right_bins, prior, first=(b == 0)))
-    passes.append((matching_config(), end_pass(beats)))
-    return passes
+    return end_pass(beats)
 
 
 def lane_events():
@@ -269,6 +272,21 @@ def saturate():
         prior = [rng.randint(32, 40) for _ in range(4)]
         beats.append(binned_beat(rng, left_bins, right_bins, prior, first=(b == 0)))
     passes.append((matching_config(), end_pass(beats)))
+    return passes
+
+
+def pile():
+    # Two bins of one right column, two rows apart, take 280,000 pairs between
+    # them. The column filter's weight-15 partial sum then reaches bit 22 between
+    # them, and the marginal filters carry counts of a few hundred thousand.
+    rng = random.Random(1009)
+    right = 13
+    beats = []
+    for b in range(70000):
+        left = 2 if b < 38000 else 4
+        beats.append(binned_beat(rng, [left] * 4, [right] * 4, [0] * 4, first=(b == 0)))
+    passes = [(histogram_config(), end_pass(beats))]
+    passes.append((matching_config(), table_sweep(rng)))
     return passes
 
 
@@ -401,7 +419,7 @@ def rebuild_loop():
     return passes
 
 
-SCENARIOS = [workload, hist, repeat, saturate, linestart, onebeat, quant, rebuild_loop]
+SCENARIOS = [workload, hist, repeat, saturate, pile, linestart, onebeat, quant, rebuild_loop]
 
 
 # OUTPUT
@@ -427,8 +445,8 @@ def generate(scenario):
             sum_lines += [f"{value:05x}" for value in result.rebuild.sums]
             table_lines += [f"{value:03x}" for value in result.rebuild.table]
 
-    if scenario is hist:
-        assert model.touched == set(range(ENTRIES)), "hist lookups miss table entries"
+    if scenario in (hist, pile):
+        assert model.touched == set(range(ENTRIES)), f"{scenario.__name__} lookups miss table entries"
 
     folder = os.path.join(CASES, scenario.__name__)
     os.makedirs(folder, exist_ok=True)

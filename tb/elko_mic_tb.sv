@@ -32,7 +32,7 @@ module elko_mic_tb;
     localparam real TCK_PERIOD = 100.0;
     localparam real TRST_LENGTH = 100.0;
 
-    localparam int BEAT_WORDS = 70000;
+    localparam int BEAT_WORDS = 72000;
     localparam int COST_WORDS = 32768;
     localparam int PASS_WORDS = 8 * 64;
 
@@ -622,12 +622,16 @@ module elko_mic_tb;
     endtask
 
     task automatic run_bist(input logic [19:0] expected_fail);
+        bist_request();
+        finish_bist(expected_fail, 10000.0);
+    endtask
+
+    task automatic finish_bist(input logic [19:0] expected_fail, input real start_limit_ns);
         logic [15:0] value;
         logic [63:0] data_out;
         logic [21:0] expected;
 
-        bist_request();
-        wait_status(1 << BIST_BUSY, 1 << BIST_BUSY, 10000.0, "BIST_BUSY after a BIST request", value);
+        wait_status(1 << BIST_BUSY, 1 << BIST_BUSY, start_limit_ns, "BIST_BUSY after a BIST request", value);
         fork
             begin
                 tap_ir(IR_MBIST_STATUS);
@@ -781,6 +785,7 @@ module elko_mic_tb;
     task automatic test_repeat();
         run_scenario("repeat");
         run_scenario("saturate");
+        run_scenario("pile");
     endtask
 
     // TEST: LINE STARTS AND QUANTIZER
@@ -819,6 +824,7 @@ module elko_mic_tb;
         int          index;
         logic [19:0] expected_fail;
         logic [63:0] data_out;
+        logic [15:0] value;
 
         // identification and bypass
         check_idcode(1'b0);
@@ -853,6 +859,20 @@ module elko_mic_tb;
         // the clear after BIST, and no table until a rebuild
         run_scenario("onebeat");
         check_idcode(1'b1);
+
+        // BIST requested during a rebuild
+        // The request waits for the rebuild. The BIST then starts over a table written
+        // with costs, so its first element must write every word before reading any.
+        run_pass(1, 1'b0);
+        bist_request();
+        ring_read(REG_STATUS, value);
+        ring_read(REG_STATUS, value);
+        if (value[REBUILD] !== 1'b1 || value[BIST_BUSY] !== 1'b0)
+            fail($sformatf("a BIST request made during the rebuild should wait, STATUS %h", value));
+        finish_bist(20'h0, 50000.0);
+
+        // the waiting BIST dropped the new table
+        run_scenario("onebeat");
     endtask
 
     task automatic test_ring_registers();
@@ -1345,7 +1365,7 @@ module elko_mic_tb;
         case (test_name)
             "workload": limit_ns = 200.0e3;
             "hist": limit_ns = 100.0e3;
-            "repeat": limit_ns = 1500.0e3;
+            "repeat": limit_ns = 2500.0e3;
             "linestart": limit_ns = 500.0e3;
             "stall": limit_ns = 200.0e3;
             "reset": limit_ns = 300.0e3;
