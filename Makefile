@@ -1,5 +1,5 @@
 DESIGN := elko_mic
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := all
 BUILD_DIR ?= build/$(DESIGN)
 REPORTS_DIR = $(BUILD_DIR)/reports
 LOG_DIR = $(BUILD_DIR)/logs
@@ -214,6 +214,9 @@ pictures: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def
 	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
 
 # TARGETS
+# The default goal builds the GDS and the hand-off views: abstract LEF, Liberty by corner, netlist, SPEF
+# and SDC.
+all: gds views
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_2_pdn.odb
 place: $(BUILD_DIR)/3_place.def $(REPORTS_DIR)/timing.txt
@@ -228,7 +231,7 @@ ci-flow: place check-floorplan check-routed equiv
 tool-versions:
 	@$(TOOL_VERSIONS)
 
-.PHONY: synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
+.PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
     tool-versions
 
 include verify.mk
