@@ -83,7 +83,8 @@ last changed this table; runs/ holds the layout figures.
        ``scan_in[7]`` referred to the falling edge.
      - scan shift simulation of chain 7 on the final netlist, shift-mode
        sign-off
-     - pass, shift check of chain 7 on the placed netlist; shift sign-off slack positive (r02)
+     - pass, shift check of chain 7 on the final netlist and shift-mode
+       sign-off slack met at both corners (r08)
    * - R7
      - Shifting 0101 into chain 0 puts a 0 on the second stage of the
        ``rst_n`` synchronizer, which clears every core flop in mid-shift.
@@ -93,7 +94,7 @@ last changed this table; runs/ holds the layout figures.
        the shift mode holds the reset pins inactive.
      - scan shift simulation of every chain, alternating and random
        patterns
-     - pass, shift check of all eight chains on the placed netlist
+     - pass, shift check of all eight chains on the final netlist (r08)
    * - R8
      - BIST started from idle finds the macro and comparator clock gates
        closed, so all 20 macros fail.
@@ -101,7 +102,8 @@ last changed this table; runs/ holds the layout figures.
      - The BIST busy signal opens every clock gate that BIST needs.
      - ``+test=bist`` from idle through the TAP, on RTL and the final
        netlist, with one macro made to fail
-     - pass on RTL; final netlist not yet run
+     - pass on RTL and on the final netlist, in sign-off's gate
+       simulation of both BIST runs (r08)
    * - R9
      - Four 416.64 um macros and their gaps fill the table zone, so the
        channels do not open east. The north channel lies at least 694 um
@@ -113,17 +115,19 @@ last changed this table; runs/ holds the layout figures.
        table-write traffic entering at the west mouths.
      - placed and globally routed layout without overflow, congestion map
        in runs/, cost-port timing at the slow corner
-     - routed with no overflow and no router DRC (r02, r04 flow); cost-port timing met at the slow corner
+     - routed with no overflow and no router DRC, cost-port setup
+       +0.444 ns at the slow corner (r08)
    * - R10
      - A cost pass reads 16 macros a cycle (about 576 pJ), while a rebuild
        writes all 16 a cycle and works the histograms (about 755 pJ), so
        drop checked at the cost pass alone could miss the peak.
      - serious
-     - A sustained-rebuild workload as well, with drop and density checked
-       at each workload's own power.
+     - A sustained-rebuild workload as well, with drop checked at each
+       workload's own power and density at 1.25 times the larger.
      - ``+test=rebuild_loop`` power and drop run beside the
        ``+test=workload`` one
-     - not run yet (power and drop not measured)
+     - rebuild 168.9 mW against 147.6 mW for the cost pass, so the
+       rebuild is the peak; drop and density pass at it (r08)
    * - R11
      - Each flop grows by 16.33 um2 in the scan swap, 0.53 points per 1,000
        flops, so 16,000 to 26,000 flops start at 70 to 76% instead of 62%.

@@ -693,7 +693,9 @@ utilization per 1,000 flops. At 3:2 the core is 2,940 x 1,960 um, and the die
 adds a 20 um margin for the core ring (2,980 x 2,000 um). At RTL freeze the
 outline is solved again from the synthesized cell area and flop count and
 then fixed, and CI measures the utilization of the placed design after the
-scan swap against 62%.
+scan swap against 62%. The frozen outline is a core of 3,027.36 x 1,999.62 um
+in a die of 3,067.68 x 2,044.98 um (6.27 mm2), with rows at 61.9% after the
+scan swap.
 
 Zones
 ~~~~~
@@ -761,6 +763,11 @@ The grid uses Metal5, TopMetal1 and TopMetal2, and signals stay on Metal1 to
 Metal5.
 
 - Metal1 follow-pin rails, tied by via stacks to vertical TopMetal1 straps.
+- An 8 um TopMetal1 strap under each landing, running the full height of the
+  die. Within 100 um of its landing it drops no stack to the rails, because
+  there it stands a few millivolts above the straps beside it, and a rail
+  tied to both carried 94% of the Metal1 DC limit at 1.25 times the cost-pass
+  power.
 - Horizontal TopMetal2 straps, and a TopMetal1 and TopMetal2 core ring that
   carries the taps.
 - Horizontal Metal5 straps over every macro, crossing its Metal4 ``VDD!``,
@@ -772,8 +779,10 @@ current, so at a workload's own power the limits are 1.6% (19.2 mV) and 56%.
 The cost pass reads sixteen table macros a cycle, while a rebuild writes all
 sixteen every cycle and reads and clears the histograms with the engine
 running, so the rebuild may draw more. We measure both from sustained
-testbench runs (``+test=workload`` and ``+test=rebuild_loop``) and hold each
-to 1.6% and 56% at its own power. The limits apply from the tap landings
+testbench runs (``+test=workload`` and ``+test=rebuild_loop``). Drop is held
+to 1.6% at each run's own power. Current density is checked at 1.25 times the
+larger of the two powers against 70%, and the smaller run's currents are
+scaled up to that power as well. Via limits are taken per cut. The limits apply from the tap landings
 inward, and the chip's own drop up to the landings adds to them. The current
 at each tap is reported for the chip owner.
 
