@@ -101,9 +101,11 @@ last changed this table; runs/ holds the layout figures.
      - serious
      - The BIST busy signal opens every clock gate that BIST needs.
      - ``+test=bist`` from idle through the TAP, on RTL and the final
-       netlist, with one macro made to fail
-     - pass on RTL and on the final netlist, in sign-off's gate
-       simulation of both BIST runs (r08)
+       netlist, with no macro and with one macro made to fail
+       (``+sram_fault=u_cost[9]``), and on RTL with every macro made to
+       fail (``+sram_fault=all``)
+     - pass on RTL in all three runs, and on the final netlist in
+       sign-off's gate simulation of the first two (r08)
    * - R9
      - Four 416.64 um macros and their gaps fill the table zone, so the
        channels do not open east. The north channel lies at least 694 um

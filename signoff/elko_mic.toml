@@ -37,6 +37,14 @@ model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
+# BENCH
+# design.json already holds the twelve runs that the bench may have, so the BIST run with a
+# stuck cell in every macro is listed here. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "elko_mic_tb"
+files = ["tb/models/*.v", "tb/*.sv"]
+plusargs = ["+test=bist +sram_fault=all"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -844,7 +844,9 @@ module elko_mic_tb;
         expected_fail = 20'h0;
         fault = "";
         if ($value$plusargs("sram_fault=%s", fault)) begin
-            if ($sscanf(fault, "u_hist[%d]", index) == 1)
+            if (fault == "all")
+                expected_fail = 20'hfffff;
+            else if ($sscanf(fault, "u_hist[%d]", index) == 1)
                 expected_fail = 20'h1 << index;
             else if ($sscanf(fault, "u_cost[%d]", index) == 1)
                 expected_fail = 20'h1 << (4 + index);

@@ -161,10 +161,10 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     endfunction
 
     // FAULT SELECTION
-    // The plusarg names a block above the macro (u_cost[9], say). Both names are cut into
-    // segments at every character other than a letter or digit, so the escaped or
-    // underscored names of a flattened netlist still match, and u_cost[1] never matches
-    // u_cost[10].
+    // The plusarg names a block above the macro (u_cost[9], say), or is all for every
+    // macro. Both names are cut into segments at every character other than a letter or
+    // digit, so the escaped or underscored names of a flattened netlist still match, and
+    // u_cost[1] never matches u_cost[10].
     function sram_fault_match;
         input dummy;
         reg [8*200-1:0] wanted;
@@ -175,6 +175,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             sram_fault_match = 1'b0;
             wanted = 0;
             if ($value$plusargs("sram_fault=%s", wanted)) begin
+                sram_fault_match = wanted == "all";
                 $sformat(path, "%m");
                 wanted = segments(wanted);
                 path = segments(path);
