@@ -23,6 +23,11 @@ SIGNOFF_OUT = build/signoff/$(DESIGN)
 signoff-full: gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR)
 
+# The whole sign-off that also writes its main figures into runs/signoff.csv, against which the record
+# check judges every later run.
+signoff-record: gds
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --record
+
 signoff-idle: gds
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) -D power_run=test=idle -D power_from=idle_start_ns \
 	    -D power_to=idle_end_ns --only power --out build/signoff-idle
@@ -46,4 +51,4 @@ power-tests:
 
 ci: model signoff-ci power-tests ci-flow early scan-check xcheck
 
-.PHONY: model signoff-ci early signoff-full signoff-idle signoff-rebuild signoff power-tests ci
+.PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff power-tests ci

@@ -10,6 +10,10 @@ overflow in tracks. Area is standard-cell area without fill.
    :file: runs.csv
    :header-rows: 1
 
+``signoff.csv`` holds the main figures of the sign-off run of r08, written by the sign-off command
+itself (``make signoff-record``). The record check of every later sign-off compares its figures
+with that row.
+
 Records
 -------
 
@@ -19,3 +23,5 @@ Records
 - ``r05_route_columns7.rst``: the first route of the committed RTL.
 - ``r06_first_signoff.rst``: the first whole sign-off, the idle ratio and what was not run.
 - ``r07_port_buffers.rst``: a buffer on every port, and the hold miss on a scan input.
+- ``r08_frozen_signoff.rst``: the whole sign-off of the frozen outline, the power runs and the own
+  power checks, and the RTL freeze.

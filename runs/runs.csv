@@ -6,3 +6,4 @@ r04,e72c73c,COLUMNS 7 and one-hot FIFO read,placement,+0.220,0,not judged,not ru
 r05,976e7a1,COLUMNS 7,routed (GDS by make gds),+0.431,0,+0.067,0,0,see record
 r06,976e7a1,COLUMNS 7,sign-off of r05,setup met (sign-off),0,-0.0025 (fast corner scan input),0,0,see record
 r07,8d26351,COLUMNS 7,routed (GDS by make gds),+0.181,0,+0.049,0,0,see r05
+r08,83fc845,COLUMNS 7 (RTL frozen at 0e6d89f),whole sign-off of the routed GDS,+0.444 (sign-off +0.341),0,+0.048 (sign-off +0.063),0,0,2609700 (sign-off)
