@@ -128,7 +128,7 @@ last changed this table; runs/ holds the layout figures.
        workload's own power and density at 1.25 times the larger.
      - ``+test=rebuild_loop`` power and drop run beside the
        ``+test=workload`` one
-     - rebuild 168.9 mW against 147.6 mW for the cost pass, so the
+     - rebuild 168.8 mW against 147.6 mW for the cost pass, so the
        rebuild is the peak; drop and density pass at it (r08)
    * - R11
      - Each flop grows by 16.33 um2 in the scan swap, 0.53 points per 1,000
