@@ -1,4 +1,10 @@
 // Top level of the mutual-information matching cost unit.
+
+// The block is built with seven columns, and a testbench may set 3 to 7.
+`ifndef ELKO_COLUMNS
+`define ELKO_COLUMNS 7
+`endif
+
 module elko_mic (
     input          clk,
     input          rst_n,
@@ -449,7 +455,7 @@ module elko_mic (
     wire [31:0]  tbl_din;
 
     mi_engine #(
-        .COLUMNS (7)
+        .COLUMNS (`ELKO_COLUMNS)
     ) u_engine (
         .clk          (clk_engine),
         .rst_n        (core_rst_n),

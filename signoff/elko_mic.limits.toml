@@ -101,3 +101,9 @@ max = 1.0
 figure = "rebuild_budget_ratio"
 value = "bench_rebuild_cycles / (4096.0 / bench_engine_columns + 300.0)"
 max = 1.10
+
+# OUTLINE
+# Fixed at the RTL freeze: die 3,067.68 x 2,044.98 um (3:2), 62% starting utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 6274000.0
