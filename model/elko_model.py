@@ -93,6 +93,12 @@ def smooth(values):
     return result
 
 
+def smooth_clamped(values):
+    last = len(values) - 1
+    return [sum(weight * values[min(max(x + k - 3, 0), last)] for k, weight in enumerate(WEIGHTS))
+            for x in range(len(values))]
+
+
 def columns_of(rows):
     return [list(column) for column in zip(*rows)]
 
@@ -118,12 +124,14 @@ def rebuild_table(copies):
     check_width("N", [total], 28)
 
     # marginal entropies
+    # Logs are padded with the edge value and counts with zero. Every log carries
+    # 64 log2 N, which cancels against LN only where the weights add up to 64.
     entropies = []
     for marginal in (left_marginal, right_marginal):
         filtered = smooth(marginal)
         check_width("FM", filtered, 29)
         logs = [log_fixed(value) for value in filtered]
-        entropies.append([(value + 32) >> 6 for value in smooth(logs)])
+        entropies.append([(value + 32) >> 6 for value in smooth_clamped(logs)])
     left_entropy, right_entropy = entropies
     log_total = log_fixed(total)
 
@@ -133,9 +141,9 @@ def rebuild_table(copies):
     check_width("C1", sum(column_filtered, []), 24)
     check_width("F2", sum(row_filtered, []), 30)
     joint_logs = [[log_fixed(value) for value in row] for row in row_filtered]
-    log_columns = columns_of([smooth(column) for column in columns_of(joint_logs)])
+    log_columns = columns_of([smooth_clamped(column) for column in columns_of(joint_logs)])
     check_width("C3", sum(log_columns, []), 17)
-    joint_entropy = [[(value + 2048) >> 12 for value in smooth(row)] for row in log_columns]
+    joint_entropy = [[(value + 2048) >> 12 for value in smooth_clamped(row)] for row in log_columns]
 
     # combine and clamp
     table = []
@@ -248,6 +256,11 @@ def float_costs(sums, second_smoothing=True):
         return [sum(weights[k] * values[x + k - 3] for k in range(7) if 0 <= x + k - 3 < size)
                 for x in range(size)]
 
+    def blur_clamped(values):
+        last = len(values) - 1
+        return [sum(weights[k] * values[min(max(x + k - 3, 0), last)] for k in range(7))
+                for x in range(len(values))]
+
     total = float(sum(sums))
     if total == 0:
         return [2048.0] * ENTRIES
@@ -264,15 +277,11 @@ def float_costs(sums, second_smoothing=True):
     entropy_right = [-math.log2(max(p, floor_marginal)) for p in right]
     entropy_joint = [[-math.log2(max(p, floor_joint)) for p in row] for row in joint]
     if second_smoothing:
-        # Out-of-range log terms count as zero, as the fixed-point filters pad them.
-        pad_marginal = 6 + math.log2(total)
-        pad_joint = 12 + math.log2(total)
-        entropy_left = [pad_marginal - v for v in blur([pad_marginal - h for h in entropy_left])]
-        entropy_right = [pad_marginal - v for v in blur([pad_marginal - h for h in entropy_right])]
-        shifted = [[pad_joint - h for h in row] for row in entropy_joint]
-        shifted = [blur(list(column)) for column in zip(*shifted)]
-        shifted = [blur(list(row)) for row in zip(*shifted)]
-        entropy_joint = [[pad_joint - v for v in row] for row in shifted]
+        # Log terms are padded with the edge value, as the fixed-point filters pad them.
+        entropy_left = blur_clamped(entropy_left)
+        entropy_right = blur_clamped(entropy_right)
+        entropy_joint = [blur_clamped(list(column)) for column in zip(*entropy_joint)]
+        entropy_joint = [blur_clamped(list(row)) for row in zip(*entropy_joint)]
 
     costs = []
     for l in range(BINS):

@@ -14,20 +14,20 @@ module mi_column #(
 
     localparam [4:0] OFFSET = INDEX;
 
-    // EDGE MASKS
-    // Bins 0 to 31 are ML and 32 to 63 are MR, so a tap is kept only while
-    // it stays inside the 32 bins of its own marginal. Both masks are formed
-    // from the next cycle's base and registered, because each base fans out
-    // to every column and the adders should start from flops.
+    // EDGES
+    // Bins 0 to 31 are ML and 32 to 63 are MR, so a count tap is kept only
+    // while it stays inside the 32 bins of its own marginal, and a log tap
+    // beyond either end repeats the end bin. Masks and edges are formed from
+    // the next cycle's base and registered, because each base fans out to
+    // every column and the adders should start from flops.
     wire [4:0] first_position = first_base + OFFSET;
     wire [4:0] second_position = second_base + OFFSET;
 
     wire [6:0]   first_inside;
-    wire [6:0]   second_inside;
     reg  [6:0]   first_inside_q;
-    reg  [6:0]   second_inside_q;
     wire [160:0] first_kept;
-    wire [76:0]  second_kept;
+    reg  [2:0]   second_first_q;
+    reg  [2:0]   second_last_q;
 
     genvar tap;
     generate
@@ -35,22 +35,21 @@ module mi_column #(
             localparam [5:0] PLACE = tap;
 
             wire [5:0] first_place = {1'b0, first_position} + PLACE;
-            wire [5:0] second_place = {1'b0, second_position} + PLACE;
 
             assign first_inside[tap] = (first_place >= 6'd3) && (first_place <= 6'd34);
-            assign second_inside[tap] = (second_place >= 6'd3) && (second_place <= 6'd34);
             assign first_kept[tap*23 +: 23] = first_inside_q[tap] ? first_taps[tap*23 +: 23] : 23'd0;
-            assign second_kept[tap*11 +: 11] = second_inside_q[tap] ? second_taps[tap*11 +: 11] : 11'd0;
         end
     endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_inside_q <= 7'd0;
-            second_inside_q <= 7'd0;
+            second_first_q <= 3'd0;
+            second_last_q <= 3'd0;
         end else begin
             first_inside_q <= first_inside;
-            second_inside_q <= second_inside;
+            second_first_q <= {second_position == 5'd2, second_position == 5'd1, second_position == 5'd0};
+            second_last_q <= {second_position == 5'd29, second_position == 5'd30, second_position == 5'd31};
         end
     end
 
@@ -60,10 +59,12 @@ module mi_column #(
     mi_filter #(
         .WIDTH (23)
     ) u_first (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  (first_kept),
-        .sum   (first_sum)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       (first_kept),
+        .first_edge (3'd0),
+        .last_edge  (3'd0),
+        .sum        (first_sum)
     );
 
     mi_log2 u_log (
@@ -79,10 +80,12 @@ module mi_column #(
         .ROUND (32),
         .SHIFT (6)
     ) u_second (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  (second_kept),
-        .sum   (smooth_value)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       (second_taps),
+        .first_edge (second_first_q),
+        .last_edge  (second_last_q),
+        .sum        (smooth_value)
     );
 
 endmodule

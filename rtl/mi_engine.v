@@ -56,7 +56,9 @@ module mi_engine #(
     localparam [9:0] C1_PAIR      = COUNT_LINE + LINE_DELAY + FILTER_DELAY + 2;
     localparam [9:0] LOG_INJECT   = C1_PAIR + FILTER_DELAY;
     localparam [9:0] LOG_LINE     = LOG_INJECT + LOG_DELAY;
-    localparam [9:0] C3_PAIR      = LOG_LINE + LINE_DELAY + FILTER_DELAY + 2;
+    localparam [9:0] C3_TAPS      = LOG_LINE + LINE_DELAY;
+    localparam [9:0] C3_ROWS      = C3_TAPS + 96;    // taps centred on LJ row 0
+    localparam [9:0] C3_PAIR      = C3_TAPS + FILTER_DELAY + 2;
     localparam [9:0] COMBINE      = C3_PAIR + 96 + FILTER_DELAY - 1;
     localparam [9:0] PICK         = COMBINE - 1;
     localparam [9:0] TABLE_FIRST  = COMBINE + 2;
@@ -462,8 +464,12 @@ module mi_engine #(
     reg       inject_q;
     reg       capture_q;
     reg       log_line_q;
-    reg       log_keep_q;
-    reg [3:0] c3_pair_q;
+    reg [2:0] c3_first_q;
+    reg [2:0] c3_last_q;
+    reg       pair_first_q;      // pair 0 at the centre of the HJ filters
+    reg       pair_second_q;
+    reg       pair_before_last_q;
+    reg       pair_last_q;
     reg       pick_q;
     reg [8:0] pick_word_q;
 
@@ -474,8 +480,12 @@ module mi_engine #(
             inject_q <= 1'b0;
             capture_q <= 1'b0;
             log_line_q <= 1'b0;
-            log_keep_q <= 1'b0;
-            c3_pair_q <= 4'd0;
+            c3_first_q <= 3'd0;
+            c3_last_q <= 3'd0;
+            pair_first_q <= 1'b0;
+            pair_second_q <= 1'b0;
+            pair_before_last_q <= 1'b0;
+            pair_last_q <= 1'b0;
             pick_q <= 1'b0;
             pick_word_q <= 9'd0;
         end else begin
@@ -484,8 +494,16 @@ module mi_engine #(
             inject_q <= (step_next == LOG_INJECT);
             capture_q <= (step_next == LOG_LINE);
             log_line_q <= ((step_next) >= (LOG_LINE) && (step_next) <= (LOG_LINE + 10'd607));
-            log_keep_q <= ((step_next) >= (LOG_LINE + 10'd48) && (step_next) <= (LOG_LINE + 10'd559));
-            c3_pair_q <= c3_pair;
+            c3_first_q[0] <= ((step_next) >= (C3_ROWS) && (step_next) <= (C3_ROWS + 10'd15));
+            c3_first_q[1] <= ((step_next) >= (C3_ROWS + 10'd16) && (step_next) <= (C3_ROWS + 10'd31));
+            c3_first_q[2] <= ((step_next) >= (C3_ROWS + 10'd32) && (step_next) <= (C3_ROWS + 10'd47));
+            c3_last_q[2] <= ((step_next) >= (C3_ROWS + 10'd464) && (step_next) <= (C3_ROWS + 10'd479));
+            c3_last_q[1] <= ((step_next) >= (C3_ROWS + 10'd480) && (step_next) <= (C3_ROWS + 10'd495));
+            c3_last_q[0] <= ((step_next) >= (C3_ROWS + 10'd496) && (step_next) <= (C3_ROWS + 10'd511));
+            pair_first_q <= (c3_pair == 4'd0);
+            pair_second_q <= (c3_pair == 4'd1);
+            pair_before_last_q <= (c3_pair == 4'd14);
+            pair_last_q <= (c3_pair == 4'd15);
             pick_q <= ((step_next) >= (PICK) && (step_next) <= (PICK + 10'd511));
             pick_word_q <= pick_word;
         end
@@ -514,19 +532,23 @@ module mi_engine #(
     mi_filter #(
         .WIDTH (18)
     ) u_c1_even (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({count_taps[216 +: 18], count_taps[180 +: 18], count_taps[144 +: 18], count_taps[108 +: 18], count_taps[72 +: 18], count_taps[36 +: 18], count_taps[0 +: 18]}),
-        .sum   (c1_even)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({count_taps[216 +: 18], count_taps[180 +: 18], count_taps[144 +: 18], count_taps[108 +: 18], count_taps[72 +: 18], count_taps[36 +: 18], count_taps[0 +: 18]}),
+        .first_edge (3'd0),
+        .last_edge  (3'd0),
+        .sum        (c1_even)
     );
 
     mi_filter #(
         .WIDTH (18)
     ) u_c1_odd (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({count_taps[234 +: 18], count_taps[198 +: 18], count_taps[162 +: 18], count_taps[126 +: 18], count_taps[90 +: 18], count_taps[54 +: 18], count_taps[18 +: 18]}),
-        .sum   (c1_odd)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({count_taps[234 +: 18], count_taps[198 +: 18], count_taps[162 +: 18], count_taps[126 +: 18], count_taps[90 +: 18], count_taps[54 +: 18], count_taps[18 +: 18]}),
+        .first_edge (3'd0),
+        .last_edge  (3'd0),
+        .sum        (c1_odd)
     );
 
     // F2
@@ -560,19 +582,23 @@ module mi_engine #(
     mi_filter #(
         .WIDTH (24)
     ) u_f2_even (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({c1_near_ahead, c1_centre_q, c1_near_back, c1_far_back}),
-        .sum   (f2_even)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({c1_near_ahead, c1_centre_q, c1_near_back, c1_far_back}),
+        .first_edge (3'd0),
+        .last_edge  (3'd0),
+        .sum        (f2_even)
     );
 
     mi_filter #(
         .WIDTH (24)
     ) u_f2_odd (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({c1_far_ahead, c1_near_ahead, c1_centre_q, c1_near_back}),
-        .sum   (f2_odd)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({c1_far_ahead, c1_near_ahead, c1_centre_q, c1_near_back}),
+        .first_edge (3'd0),
+        .last_edge  (3'd0),
+        .sum        (f2_odd)
     );
 
     // LJ AND LN
@@ -604,9 +630,10 @@ module mi_engine #(
     end
 
     // C3
-    // Log rows outside 0 to 31 enter as zeros, so the stale rows of the
-    // line buffer and the flush rows give the zero padding.
-    wire [21:0]  lj_word = log_keep_q ? {lj_odd, lj_even} : 22'd0;
+    // Stream rows outside 0 to 31 (N, the discarded rows and the flush rows)
+    // are written as they come. The filter's edge inputs put row 0 or row 31
+    // in their place, so none of them and no stale row reaches a kept sum.
+    wire [21:0]  lj_word = {lj_odd, lj_even};
     wire [153:0] lj_taps;       // seven rows, even bin in the low half of each word
 
     mi_line_buffer #(
@@ -626,19 +653,23 @@ module mi_engine #(
     mi_filter #(
         .WIDTH (11)
     ) u_c3_even (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({lj_taps[132 +: 11], lj_taps[110 +: 11], lj_taps[88 +: 11], lj_taps[66 +: 11], lj_taps[44 +: 11], lj_taps[22 +: 11], lj_taps[0 +: 11]}),
-        .sum   (c3_even)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({lj_taps[132 +: 11], lj_taps[110 +: 11], lj_taps[88 +: 11], lj_taps[66 +: 11], lj_taps[44 +: 11], lj_taps[22 +: 11], lj_taps[0 +: 11]}),
+        .first_edge (c3_first_q),
+        .last_edge  (c3_last_q),
+        .sum        (c3_even)
     );
 
     mi_filter #(
         .WIDTH (11)
     ) u_c3_odd (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({lj_taps[143 +: 11], lj_taps[121 +: 11], lj_taps[99 +: 11], lj_taps[77 +: 11], lj_taps[55 +: 11], lj_taps[33 +: 11], lj_taps[11 +: 11]}),
-        .sum   (c3_odd)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({lj_taps[143 +: 11], lj_taps[121 +: 11], lj_taps[99 +: 11], lj_taps[77 +: 11], lj_taps[55 +: 11], lj_taps[33 +: 11], lj_taps[11 +: 11]}),
+        .first_edge (c3_first_q),
+        .last_edge  (c3_last_q),
+        .sum        (c3_odd)
     );
 
     // HJ
@@ -661,11 +692,7 @@ module mi_engine #(
         end
     end
 
-    wire [16:0] c3_far_back = (c3_pair_q >= 4'd2) ? c3_back_odd_q : 17'd0;
-    wire [33:0] c3_near_back = (c3_pair_q >= 4'd1) ? c3_back_q : 34'd0;
-    wire [33:0] c3_near_ahead = (c3_pair_q <= 4'd14) ? c3_ahead_q : 34'd0;
-    wire [16:0] c3_far_ahead = (c3_pair_q <= 4'd13) ? c3_even : 17'd0;
-
+    // The edge inputs replace the taps that reach into the neighbouring rows.
     wire [10:0] hj_even;
     wire [10:0] hj_odd;
 
@@ -674,10 +701,12 @@ module mi_engine #(
         .ROUND (2048),
         .SHIFT (12)
     ) u_hj_even (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({c3_near_ahead, c3_centre_q, c3_near_back, c3_far_back}),
-        .sum   (hj_even)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({c3_ahead_q, c3_centre_q, c3_back_q, c3_back_odd_q}),
+        .first_edge ({pair_second_q, 1'b0, pair_first_q}),
+        .last_edge  ({1'b0, pair_last_q, 1'b0}),
+        .sum        (hj_even)
     );
 
     mi_filter #(
@@ -685,10 +714,12 @@ module mi_engine #(
         .ROUND (2048),
         .SHIFT (12)
     ) u_hj_odd (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .taps  ({c3_far_ahead, c3_near_ahead, c3_centre_q, c3_near_back}),
-        .sum   (hj_odd)
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .taps       ({c3_even, c3_ahead_q, c3_centre_q, c3_back_q}),
+        .first_edge ({1'b0, pair_first_q, 1'b0}),
+        .last_edge  ({pair_before_last_q, 1'b0, pair_last_q}),
+        .sum        (hj_odd)
     );
 
     // COMBINE

@@ -6,19 +6,32 @@ module mi_filter #(
 ) (
     input                      clk,
     input                      rst_n,
-    input  [7*WIDTH-1:0]       taps,    // tap 0 in the low bits
-    output [WIDTH+5-SHIFT:0]   sum      // registered, three cycles after taps
+    input  [7*WIDTH-1:0]       taps,         // tap 0 in the low bits
+    input  [2:0]               first_edge,   // bit d: the output is bin d of its line
+    input  [2:0]               last_edge,    // bit d: the output is d bins before the end of its line
+    output [WIDTH+5-SHIFT:0]   sum           // registered, three cycles after taps
 );
 
     localparam [WIDTH+5:0] ROUND_VALUE = ROUND;
 
-    wire [WIDTH-1:0] tap0 = taps[0*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap1 = taps[1*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap2 = taps[2*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap3 = taps[3*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap4 = taps[4*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap5 = taps[5*WIDTH +: WIDTH];
-    wire [WIDTH-1:0] tap6 = taps[6*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given0 = taps[0*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given1 = taps[1*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given2 = taps[2*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given3 = taps[3*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given4 = taps[4*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given5 = taps[5*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] given6 = taps[6*WIDTH +: WIDTH];
+
+    // EDGE REPEAT
+    // Taps beyond either end of the line take the value of the end bin. Filters
+    // that pad with zero hold both edge inputs at 0 and get zeros in the taps.
+    wire [WIDTH-1:0] tap0 = first_edge[0] ? given3 : (first_edge[1] ? given2 : (first_edge[2] ? given1 : given0));
+    wire [WIDTH-1:0] tap1 = first_edge[0] ? given3 : (first_edge[1] ? given2 : given1);
+    wire [WIDTH-1:0] tap2 = first_edge[0] ? given3 : given2;
+    wire [WIDTH-1:0] tap3 = given3;
+    wire [WIDTH-1:0] tap4 = last_edge[0] ? given3 : given4;
+    wire [WIDTH-1:0] tap5 = last_edge[0] ? given3 : (last_edge[1] ? given4 : given5);
+    wire [WIDTH-1:0] tap6 = last_edge[0] ? given3 : (last_edge[1] ? given4 : (last_edge[2] ? given5 : given6));
 
     // SYMMETRIC PAIRS
     reg [WIDTH:0]   outer_q;     // taps 0 and 6, weight 1
