@@ -366,6 +366,36 @@ def check_widths():
           f"(corner cost {rebuild.table[0]}, centre cost {rebuild.table[16 * BINS + 16]})")
 
 
+def copies_of(sums):
+    return [[value // LANES + (i < value % LANES) for value in sums] for i in range(LANES)]
+
+
+def check_edges():
+    failures = 0
+    for count in (4, 10000, 4 * COUNT_MAX):
+        table = rebuild_table(copies_of([count] * ENTRIES)).table
+        low, high = min(table), max(table)
+        print(f"edges: every count {count}, N = {count * ENTRIES}, costs {low} to {high}")
+        if low < 2045 or high > 2049:
+            failures += 1
+    corners = []
+    for count in (8, 40, 1000, 60000):
+        sums = [0] * ENTRIES
+        for l in range(BINS):
+            sums[l * BINS + l] = count
+            if l > 0:
+                sums[l * BINS + l - 1] = count // 4
+            if l < BINS - 1:
+                sums[l * BINS + l + 1] = count // 4
+        table = rebuild_table(copies_of(sums)).table
+        corners.append(table[0])
+        print(f"edges: diagonal of {count}, cost(0,0) {table[0]}, cost(16,16) {table[16 * BINS + 16]}")
+    if max(corners) - min(corners) > 4:
+        failures += 1
+    print("edge check", "passed" if failures == 0 else f"failed {failures} times")
+    return failures
+
+
 def check_against_float():
     rng = random.Random(5)
     failures = 0
@@ -388,5 +418,8 @@ if __name__ == "__main__":
     check_log()
     check_window()
     check_widths()
+    edge_failures = check_edges()
     failures = check_against_float()
     print("ordering check", "passed" if failures == 0 else f"failed with {failures} inversions")
+    if failures or edge_failures:
+        raise SystemExit(1)
