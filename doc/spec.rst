@@ -429,8 +429,10 @@ Arithmetic
 ~~~~~~~~~~
 
 S(l, r) is the sum of the four copies. The filter weights are
-w = [1, 6, 15, 20, 15, 6, 1] (sum 64), and every filter pads out-of-range
-neighbours with 0.
+w = [1, 6, 15, 20, 15, 6, 1] (sum 64). The filters of counts (FM, C1, F2)
+pad out-of-range neighbours with 0. The filters of logs (in HM, C3 and HJ)
+repeat the edge value, which is written [x] below for a position x clamped
+to 0 to 31 within ML, within MR, within the rows l or within the columns r.
 
 1. Gather. ML(l) is the sum of S(l, r) over r, MR(r) the sum over l, and N
    the sum of all S.
@@ -438,7 +440,7 @@ neighbours with 0.
 
    - FM(x) = sum over k of w_k M(x + k - 3)
    - LM(x) = LOG(FM(x))
-   - HM(x) = (sum over k of w_k LM(x + k - 3) + 32) >> 6, giving HL from ML
+   - HM(x) = (sum over k of w_k LM([x + k - 3]) + 32) >> 6, giving HL from ML
      and HR from MR
    - LN = LOG(N)
 
@@ -447,8 +449,8 @@ neighbours with 0.
    - C1(l, r) = sum over k of w_k S(l + k - 3, r)
    - F2(l, r) = sum over k of w_k C1(l, r + k - 3)
    - LJ(l, r) = LOG(F2(l, r))
-   - C3(l, r) = sum over k of w_k LJ(l + k - 3, r)
-   - HJ(l, r) = (sum over k of w_k C3(l, r + k - 3) + 2048) >> 12
+   - C3(l, r) = sum over k of w_k LJ([l + k - 3], r)
+   - HJ(l, r) = (sum over k of w_k C3(l, [r + k - 3]) + 2048) >> 12
    - cost(l, r) = clamp(2048 + HL(l) + HR(r) - HJ(l, r) - LN, 0, 4095)
 
 LOG(x) treats 0 as 1. With e the index of the leading one and f the five
@@ -460,8 +462,17 @@ where LUT[i] = round(64 log2(1 + i/32)), rounding halves up. The table is:
 
 So one LSB of a log is 1/64 bit, and the cost is 2048 plus 64 log2 of
 p(l) p(r) / p(l, r) after smoothing. The filter scales cancel, because the
-joint result carries 64 x 64 and each marginal 64. The widths follow from
-the largest count of 65,535 per copy:
+joint result carries 64 x 64 and each marginal 64.
+
+Every LOG value also carries 64 log2 N, which cancels against LN only where
+the weights applied to logs add up to 64. With zero padding they add up to
+42 at an edge, and edge costs would follow the pixel count (cost(0,0) of a
+uniform histogram would fall from 1,976 at N = 4,096 to 1,854 at
+saturation). With the edge value repeated, a uniform histogram gives costs
+of 2,046 to 2,049 at N = 4,096, 10,240,000 and 268,431,360. Counts keep
+zero padding, because no count lies outside the 32 bins.
+
+The widths follow from the largest count of 65,535 per copy:
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +564,10 @@ The memory ports set the schedule.
   sixteen are written by one broadcast. Output row l needs LJ of row l + 3
   and so S of row l + 6, so the first write follows the first joint read by
   six rows (96 cycles) plus the pipeline. Zero rows after row 31 flush the
-  column filters.
+  column filters. Neither these flush rows nor the rows before row 0 reach a
+  filter as data, whatever the line buffers hold from an earlier rebuild.
+  The S line buffer reads zero for rows before row 0, and the C3 filter takes
+  LJ of row 0 or row 31 in place of rows outside 0 to 31.
 
 The rebuild takes 256 + 96 + 512 cycles plus the engine's pipeline latency P,
 that is 864 + P cycles for every COLUMNS. P covers the read latency, the
