@@ -59,7 +59,7 @@
       "+test=handshake_pass",
       "+test=handshake_bist",
       "+test=bist",
-      "+test=bist +sram_fault=u_cost[9]",
+      "+test=bist +sram_fault=u_cost[9] +sram_fault_port_a_write=u_hist[1]",
       "+test=idle",
       "+test=rebuild_loop"
     ]

@@ -853,6 +853,18 @@ module elko_mic_tb;
             else
                 fail($sformatf("cannot tell the FAIL bit of %s", fault));
         end
+
+        // The clear writes through port A of the histogram macros, so BIST must
+        // find a port A write enable that is open.
+        fault = "";
+        if ($value$plusargs("sram_fault_port_a_write=%s", fault)) begin
+            if (fault == "all")
+                expected_fail |= 20'hf;
+            else if ($sscanf(fault, "u_hist[%d]", index) == 1)
+                expected_fail |= 20'h1 << index;
+            else
+                fail($sformatf("cannot tell the FAIL bit of %s", fault));
+        end
         run_bist(expected_fail);
         if (expected_fail != 20'h0)
             return;

@@ -45,8 +45,12 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     localparam [8:0] FAULT_WORD = 9'h0a5;
     localparam       FAULT_BIT = 21;
     reg        fault_here;                // one stuck-at-1 cell, chosen by plusarg
+    reg        a_write_open;              // port A writes nothing, chosen by plusarg
 
-    initial fault_here = sram_fault_match(1'b0);
+    initial begin
+        fault_here = sram_fault_match(1'b0);
+        a_write_open = sram_fault_match(1'b1);
+    end
 
     // EDGE SAMPLES
     // Each port's pins are sampled at its own edge and acted on 1 ps later, so that
@@ -81,7 +85,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
             $error("%m: A_BIST_EN must be 0 and A_DLY 1 (seen %b, %b)", A_BIST_EN, A_DLY);
         a_stamp = $time;
         a_unknown = A_MEN === 1'bx || (A_MEN === 1'b1 && ^{A_WEN, A_REN, A_ADDR} === 1'bx);
-        a_write = A_MEN === 1'b1 && A_WEN === 1'b1;
+        a_write = A_MEN === 1'b1 && A_WEN === 1'b1 && !a_write_open;
         a_read = A_MEN === 1'b1 && A_REN === 1'b1;
         a_addr = A_ADDR;
         a_din = A_DIN;
@@ -164,17 +168,23 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     // The plusarg names a block above the macro (u_cost[9], say), or is all for every
     // macro. Both names are cut into segments at every character other than a letter or
     // digit, so the escaped or underscored names of a flattened netlist still match, and
-    // u_cost[1] never matches u_cost[10].
+    // u_cost[1] never matches u_cost[10]. +sram_fault gives a stuck cell and
+    // +sram_fault_port_a_write an open port A write enable.
     function sram_fault_match;
-        input dummy;
+        input port_a_write;
         reg [8*200-1:0] wanted;
         reg [8*200-1:0] path;
         integer length;
         integer shift;
+        reg found;
         begin
             sram_fault_match = 1'b0;
             wanted = 0;
-            if ($value$plusargs("sram_fault=%s", wanted)) begin
+            if (port_a_write)
+                found = $value$plusargs("sram_fault_port_a_write=%s", wanted);
+            else
+                found = $value$plusargs("sram_fault=%s", wanted);
+            if (found) begin
                 sram_fault_match = wanted == "all";
                 $sformat(path, "%m");
                 wanted = segments(wanted);
@@ -185,7 +195,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
                 for (shift = 0; shift + length <= 200; shift = shift + 1)
                     if (length > 2 && ((path >> (8 * shift)) & ~({8*200{1'b1}} << (8 * length))) == wanted)
                         sram_fault_match = 1'b1;
-                if (sram_fault_match)
+                if (sram_fault_match && port_a_write)
+                    $display("%m: port A write enable open");
+                else if (sram_fault_match)
                     $display("%m: stuck-at-1 cell at word %0d bit %0d", FAULT_WORD, FAULT_BIT);
             end
         end
