@@ -1036,6 +1036,9 @@ module elko_mic_tb;
         tap.step(1'b0, ok);
         check_idcode(1'b0);
 
+        // TRST released across the TCK period
+        trst_phases();
+
         // core reset while a request waits through a rebuild
         load_scenario("onebeat");
         run_pass(1, 1'b0);
@@ -1074,6 +1077,36 @@ module elko_mic_tb;
         wait_idle("idle after all resets");
         expect_register(REG_STATUS, 16'h0000, "STATUS after all resets");
         run_scenario("onebeat");
+    endtask
+
+    // TRST rises at a set phase after a rising TCK edge, from 0 to just under a period,
+    // with TMS held at 1. Whichever edge the TAP takes first, it must stay in
+    // Test-Logic-Reset, so a DR scan without an IR scan reads IDCODE.
+    task automatic trst_phases();
+        real phases [$];
+        bit  ok;
+
+        phases = '{0.0, 0.001, 0.1, 12.5, 37.5, 49.999, 50.0, 50.001, 62.5, 87.5, 99.9, 99.999};
+        phases.push_back(0.001 * random_below(100000));
+        foreach (phases[n]) begin
+            if (n % 2 == 0)
+                check_bypass(IR_BYPASS);
+            else
+                tap_ir(IR_MBIST_STATUS);
+            @(posedge jtag_tck);
+            tap.hold_tms_high();
+            #1.0;
+            jtag_trst_n = 1'b0;
+            repeat (2) @(posedge jtag_tck);
+            #(phases[n]);
+            jtag_trst_n = 1'b1;
+            repeat (2) @(posedge jtag_tck);
+            tap.step(1'b0, ok);
+            check_idcode(1'b0);
+        end
+        $display("[%0t] TRST released at %0d phases of TCK, IDCODE selected after each", $realtime, phases.size());
+        check_bypass(IR_BYPASS);
+        check_bypass(4'b0110);
     endtask
 
     // A beat offered in the first cycle after a core reset ends must wait for a pass.
@@ -1382,7 +1415,7 @@ module elko_mic_tb;
             "repeat": limit_ns = 2500.0e3;
             "linestart": limit_ns = 500.0e3;
             "stall": limit_ns = 200.0e3;
-            "reset": limit_ns = 300.0e3;
+            "reset": limit_ns = 600.0e3;
             "handshake_pass": limit_ns = 1200.0e3;
             "handshake_bist": limit_ns = 4000.0e3;
             "bist": limit_ns = 500.0e3;
