@@ -204,11 +204,24 @@ handshakes and never toggles, because a toggle flop reset on one side alone
 reads as a new request on the other.
 
 After its own reset, the core judges a request only once the reset and
-request synchronizers have refilled. A request already high at that point was
+request synchronizers have refilled, which is at the fourth rising ``clk``
+edge after ``rst_n`` rises. A request already high at that point is taken as
 made before the reset. The core acknowledges it without running it, drops the
 acknowledge when the request falls, and takes later requests only after it
 has seen the request low. This keeps a core reset from deadlocking a request
 that the requesting side still holds.
+
+A request raised just after the release is judged the same way. A pass or
+BIST request that reaches the core less than three ``clk`` periods (23 ns)
+after ``rst_n`` rises is acknowledged without running, and a pass request
+then sets STATUS.ABORTED. A request that arrives five periods (38.5 ns) or
+more after the release runs. In between, the outcome depends on the phase of
+the release against ``clk`` and on how the synchronizers resolve. Without
+metastability, as in simulation, requests up to three periods after the
+release are aborted and those after four periods run. A pass request reaches
+the core one ``ring_clk`` edge after the edge that takes the last byte of the
+CONTROL write, and a BIST request one ``jtag_tck`` edge after the edge that
+leaves Update-DR.
 
 On every accepted request the core copies the configuration, and it accepts
 only if the synchronized request is still high four ``clk`` cycles later. Else
@@ -229,13 +242,16 @@ edges, and the four-cycle check discards a copy taken in that window.
      - Ring reset withdraws the request. Before acceptance, nothing runs. After
        acceptance, the pass runs with its copy, and the core drops ACK when it
        sees REQ low.
-     - A REQ still high after a core reset is acknowledged without running,
-       and STATUS.ABORTED is set. The ring then clears REQ.
+     - A REQ that is high when the core judges it after a core reset, including
+       one raised less than three ``clk`` periods after the release, is
+       acknowledged without running, and STATUS.ABORTED is set. The ring then
+       clears REQ.
    * - BIST request, TAP to core
      - ``bist_req`` and ``bist_ack``, four-phase
      - TRST withdraws the request. A run already accepted continues.
-     - A request still high after a core reset is acknowledged without
-       running. The TAP drops it, and MBIST_STATUS stays at zero.
+     - A request that is high when the core judges it after a core reset is
+       acknowledged without running, as for the pass request. The TAP drops
+       it, and MBIST_STATUS stays at zero.
    * - configuration, ring to core
      - held stable while REQ is 1, copied on acceptance
      - covered by the four-cycle check above

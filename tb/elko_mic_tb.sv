@@ -1157,6 +1157,7 @@ module elko_mic_tb;
         logic [15:0] value;
         int          start;
         string       outcome;
+        real         lead;
         bit          ran;
         bit          ok;
 
@@ -1193,6 +1194,20 @@ module elko_mic_tb;
         end
         $display("[%0t] core reset over a pass request, cycles 0 to 56: %s (a ABORTED, r started)", $realtime, outcome);
 
+        // pass request raised just after a core reset
+        outcome = "";
+        for (int j = 0; j <= 11; j++) begin
+            lead = 0.37 + j * clk_period / 2.0;
+            pass_after_core_reset(lead, ran);
+            outcome = {outcome, ran ? "r" : "a"};
+            if (lead < 3.0 * clk_period && ran)
+                fail($sformatf("pass request %0.2f ns after a core reset ends: the pass ran", lead));
+            if (lead > 4.0 * clk_period && !ran)
+                fail($sformatf("pass request %0.2f ns after a core reset ends: ABORTED", lead));
+        end
+        $display("[%0t] pass request 0.37 ns to %0.2f ns after a core reset, every half cycle: %s (a ABORTED, r ran)",
+                 $realtime, lead, outcome);
+
         // ring reset, with a one-beat matching pass that needs the table
         run_pass(1);
         outcome = "";
@@ -1217,6 +1232,42 @@ module elko_mic_tb;
 
         run_pass(2);
         run_pass(3);
+    endtask
+
+    // A one-beat histogram pass is requested while rst_n is low, and rst_n rises lead ns
+    // before the request reaches the core. CONTROL.REQ is set at the ring_clk edge that
+    // takes the last byte, and the request leaves the ring registers one edge later. The
+    // core judges a request at the fourth clk edge after rst_n rises, so one that arrives
+    // less than three periods after the release is aborted, and one that arrives more than
+    // four periods after it runs.
+    task automatic pass_after_core_reset(input real lead, output bit ran);
+        logic [15:0] value;
+        int          start;
+
+        beats_taken = 0;
+        start = ring.taken_bytes;
+        fork
+            ring_write(REG_CONTROL, 16'h0001);
+            begin
+                wait (ring.taken_bytes == start + 3);
+                rst_n = 1'b0;
+                wait (ring.taken_bytes == start + 4);
+                #(RING_PERIOD - lead);
+                rst_n = 1'b1;
+                ready_allowed = 1'b1;
+                stream(pass_word(2, 4), 1, $realtime + 6000.0);
+            end
+        join
+        ran = beats_taken == 1;
+        if (ran) begin
+            pass_count++;
+            finish_pass(1'b1);
+        end else begin
+            ready_allowed = 1'b0;
+            #(300.0 * clk_period);
+            wait_idle("request retired after a core reset");
+            expect_register(REG_STATUS, 16'h0020, "STATUS after a request aborted after a core reset");
+        end
     endtask
 
     // One request of pass 2 without accumulation, with a ring reset (which = 0) or a TRST
@@ -1335,7 +1386,46 @@ module elko_mic_tb;
                 fail($sformatf("ring reset at cycle %0d of a BIST request: BIST did not run", k));
         end
 
+        // BIST request raised just after a core reset
+        bist_after_core_reset(0.37, started);
+        if (started)
+            fail("BIST request 0.37 ns after a core reset ends: BIST ran");
+        bist_after_core_reset(5.5 * clk_period, started);
+        if (!started)
+            fail($sformatf("BIST request %0.2f ns after a core reset ends: BIST did not run", 5.5 * clk_period));
+
         run_bist(20'h0);
+    endtask
+
+    // The TAP sets its request level on the TCK edge that leaves Update-DR, and it
+    // reaches the core one edge later. rst_n rises lead ns before that.
+    task automatic bist_after_core_reset(input real lead, output bit started);
+        logic [63:0] data_out;
+        int          start;
+
+        tap_ir(IR_MBIST_CTRL);
+        start = tap.updates;
+        fork
+            tap_dr(1, 64'h1, data_out);
+            begin
+                wait (tap.updates == start + 1);
+                rst_n = 1'b0;
+                #(2.0 * TCK_PERIOD - lead);
+                rst_n = 1'b1;
+            end
+        join
+        #(300.0 * clk_period);
+        wait_idle("idle after a BIST request made just after a core reset");
+        tap_ir(IR_MBIST_STATUS);
+        tap_dr(22, 64'h0, data_out);
+        started = data_out[0];
+        if (data_out[21:0] !== (started ? 22'h3 : 22'h0))
+            fail($sformatf("BIST request %0.2f ns after a core reset: MBIST_STATUS %h", lead, data_out[21:0]));
+        tap_ir(IR_MBIST_CTRL);
+        tap_dr(1, 64'h0, data_out);
+        if (data_out[0] !== 1'b0)
+            fail($sformatf("BIST request %0.2f ns after a core reset: request still up", lead));
+        expect_register(REG_STATUS, 16'h0000, "STATUS after a BIST request made just after a core reset");
     endtask
 
     task automatic try_bist_with_reset(input int k, input int which, output bit started);
