@@ -4,7 +4,7 @@ import random
 import sys
 import time
 
-from elko_model import (BINS, ENTRIES, HISTOGRAM, MATCHING, ElkoModel, PassConfig,
+from elko_model import (BINS, ENTRIES, HISTOGRAM, LANES, MATCHING, ElkoModel, PassConfig,
                         beat_word, cost_word, pack_beat, quantize, search_start, unpack_beat)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -419,7 +419,47 @@ def rebuild_loop():
     return passes
 
 
-SCENARIOS = [workload, hist, repeat, saturate, pile, linestart, onebeat, quant, rebuild_loop]
+def pairs_pass(rng, pairs):
+    # Left and right pixels of the same position, so every pair is valid and lands in
+    # its own bin. The pairs are shuffled so that each lane gets a share of every bin.
+    pairs = list(pairs)
+    assert len(pairs) % LANES == 0
+    rng.shuffle(pairs)
+    beats = []
+    for b in range(len(pairs) // LANES):
+        group = pairs[LANES * b:LANES * (b + 1)]
+        beats.append(binned_beat(rng, [l for l, r in group], [r for l, r in group], [0] * LANES,
+                                 first=(b == 0)))
+    return end_pass(beats)
+
+
+def edge_rows():
+    # Counts only in the last three rows, then only in the first three, then in the
+    # corner bin alone. The filters of the joint pass must see zero beyond rows 0 and
+    # 31, whatever the rows of the rebuild before left in the line buffers.
+    rng = random.Random(1010)
+    passes = []
+    for rows in ((29, 30, 31), (0, 1, 2)):
+        pairs = []
+        for _ in range(1200):
+            left = rng.choice(rows)
+            right = clamp(left + rng.randint(-3, 3), 0, BINS - 1) if rng.random() < 0.6 else rng.randrange(BINS)
+            pairs.append((left, right))
+        passes.append((histogram_config(), pairs_pass(rng, pairs)))
+        passes.append((matching_config(), table_sweep(rng)))
+
+    # 1,000 pairs a lane with both pixels clipped white
+    beats = [pack_beat([4095] * LANES, [4095] * LANES, [0] * LANES, first=(b == 0)) for b in range(1000)]
+    passes.append((histogram_config(), end_pass(beats)))
+    passes.append((matching_config(), table_sweep(rng)))
+    return passes
+
+
+SCENARIOS = [workload, hist, repeat, saturate, pile, linestart, onebeat, quant, rebuild_loop,
+             edge_rows]
+
+# Every matching pass of these reads all 1,024 entries of the table it looks up.
+FULL_SWEEPS = [edge_rows]
 
 
 # OUTPUT
@@ -434,7 +474,11 @@ def generate(scenario):
     model = ElkoModel()
     records, beat_lines, cost_lines, table_lines, sum_lines = [], [], [], [], []
     for config, beats in scenario():
+        if scenario in FULL_SWEEPS:
+            model.touched = set()
         result = model.run_pass(config, beats)
+        if scenario in FULL_SWEEPS and config.mode == MATCHING:
+            assert model.touched == set(range(ENTRIES)), f"{scenario.__name__} lookups miss table entries"
         if result.refused:
             beats = []
         records += [config.mode, config.accumulate, config.offset, config.shift,

@@ -762,6 +762,9 @@ module elko_mic_tb;
             run_pass(p, p == pass_total - 1);
         $display("FIGURE rebuild_start_ns %0.1f", start);
         $display("FIGURE rebuild_end_ns %0.1f", first_take_time);
+
+        // edge rows after earlier rebuilds, outside the power window
+        run_scenario("edge_rows");
     endtask
 
     // TEST: IDLE
@@ -1510,7 +1513,7 @@ module elko_mic_tb;
             "handshake_bist": limit_ns = 4000.0e3;
             "bist": limit_ns = 500.0e3;
             "idle": limit_ns = 100.0e3;
-            "rebuild_loop": limit_ns = 200.0e3;
+            "rebuild_loop": limit_ns = 300.0e3;
             default: limit_ns = 1.0;
         endcase
 
