@@ -455,11 +455,30 @@ def edge_rows():
     return passes
 
 
+def edge_counts():
+    # A flat histogram at two counts a bin, and a diagonal one (s on the diagonal and
+    # s/4 beside it) at two values of s. Edge costs must not follow the pixel count.
+    rng = random.Random(1011)
+    passes = []
+    for count in (4, 40):
+        pairs = [(l, r) for l in range(BINS) for r in range(BINS)] * count
+        passes.append((histogram_config(), pairs_pass(rng, pairs)))
+        passes.append((matching_config(), table_sweep(rng)))
+    for count in (40, 400):
+        pairs = []
+        for l in range(BINS):
+            pairs += [(l, l)] * count
+            pairs += [(l, r) for r in (l - 1, l + 1) if 0 <= r < BINS] * (count // 4)
+        passes.append((histogram_config(), pairs_pass(rng, pairs)))
+        passes.append((matching_config(), table_sweep(rng)))
+    return passes
+
+
 SCENARIOS = [workload, hist, repeat, saturate, pile, linestart, onebeat, quant, rebuild_loop,
-             edge_rows]
+             edge_rows, edge_counts]
 
 # Every matching pass of these reads all 1,024 entries of the table it looks up.
-FULL_SWEEPS = [edge_rows]
+FULL_SWEEPS = [edge_rows, edge_counts]
 
 
 # OUTPUT

@@ -743,6 +743,9 @@ module elko_mic_tb;
             if (real'(value) > limit)
                 fail($sformatf("REBUILD_CYCLES reads %0d, above the limit of %0.1f", value, limit));
         end
+
+        // flat and diagonal histograms at two counts each
+        run_scenario("edge_counts");
     endtask
 
     task automatic read_waiting_request(output logic [15:0] value);
@@ -1504,7 +1507,7 @@ module elko_mic_tb;
 
         case (test_name)
             "workload": limit_ns = 200.0e3;
-            "hist": limit_ns = 100.0e3;
+            "hist": limit_ns = 400.0e3;
             "repeat": limit_ns = 2500.0e3;
             "linestart": limit_ns = 500.0e3;
             "stall": limit_ns = 200.0e3;
