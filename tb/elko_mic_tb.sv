@@ -743,6 +743,9 @@ module elko_mic_tb;
             if (real'(value) > limit)
                 fail($sformatf("REBUILD_CYCLES reads %0d, above the limit of %0.1f", value, limit));
         end
+
+        // flat and diagonal histograms at two counts each
+        run_scenario("edge_counts");
     endtask
 
     task automatic read_waiting_request(output logic [15:0] value);
@@ -762,6 +765,9 @@ module elko_mic_tb;
             run_pass(p, p == pass_total - 1);
         $display("FIGURE rebuild_start_ns %0.1f", start);
         $display("FIGURE rebuild_end_ns %0.1f", first_take_time);
+
+        // edge rows after earlier rebuilds, outside the power window
+        run_scenario("edge_rows");
     endtask
 
     // TEST: IDLE
@@ -850,6 +856,18 @@ module elko_mic_tb;
                 expected_fail = 20'h1 << index;
             else if ($sscanf(fault, "u_cost[%d]", index) == 1)
                 expected_fail = 20'h1 << (4 + index);
+            else
+                fail($sformatf("cannot tell the FAIL bit of %s", fault));
+        end
+
+        // The clear writes through port A of the histogram macros, so BIST must
+        // find a port A write enable that is open.
+        fault = "";
+        if ($value$plusargs("sram_fault_port_a_write=%s", fault)) begin
+            if (fault == "all")
+                expected_fail |= 20'hf;
+            else if ($sscanf(fault, "u_hist[%d]", index) == 1)
+                expected_fail |= 20'h1 << index;
             else
                 fail($sformatf("cannot tell the FAIL bit of %s", fault));
         end
@@ -1024,6 +1042,9 @@ module elko_mic_tb;
         tap.step(1'b0, ok);
         check_idcode(1'b0);
 
+        // TRST released across the TCK period
+        trst_phases();
+
         // core reset while a request waits through a rebuild
         load_scenario("onebeat");
         run_pass(1, 1'b0);
@@ -1062,6 +1083,36 @@ module elko_mic_tb;
         wait_idle("idle after all resets");
         expect_register(REG_STATUS, 16'h0000, "STATUS after all resets");
         run_scenario("onebeat");
+    endtask
+
+    // TRST rises at a set phase after a rising TCK edge, from 0 to just under a period,
+    // with TMS held at 1. Whichever edge the TAP takes first, it must stay in
+    // Test-Logic-Reset, so a DR scan without an IR scan reads IDCODE.
+    task automatic trst_phases();
+        real phases [$];
+        bit  ok;
+
+        phases = '{0.0, 0.001, 0.1, 12.5, 37.5, 49.999, 50.0, 50.001, 62.5, 87.5, 99.9, 99.999};
+        phases.push_back(0.001 * random_below(100000));
+        foreach (phases[n]) begin
+            if (n % 2 == 0)
+                check_bypass(IR_BYPASS);
+            else
+                tap_ir(IR_MBIST_STATUS);
+            @(posedge jtag_tck);
+            tap.hold_tms_high();
+            #1.0;
+            jtag_trst_n = 1'b0;
+            repeat (2) @(posedge jtag_tck);
+            #(phases[n]);
+            jtag_trst_n = 1'b1;
+            repeat (2) @(posedge jtag_tck);
+            tap.step(1'b0, ok);
+            check_idcode(1'b0);
+        end
+        $display("[%0t] TRST released at %0d phases of TCK, IDCODE selected after each", $realtime, phases.size());
+        check_bypass(IR_BYPASS);
+        check_bypass(4'b0110);
     endtask
 
     // A beat offered in the first cycle after a core reset ends must wait for a pass.
@@ -1112,6 +1163,7 @@ module elko_mic_tb;
         logic [15:0] value;
         int          start;
         string       outcome;
+        real         lead;
         bit          ran;
         bit          ok;
 
@@ -1148,6 +1200,20 @@ module elko_mic_tb;
         end
         $display("[%0t] core reset over a pass request, cycles 0 to 56: %s (a ABORTED, r started)", $realtime, outcome);
 
+        // pass request raised just after a core reset
+        outcome = "";
+        for (int j = 0; j <= 11; j++) begin
+            lead = 0.37 + j * clk_period / 2.0;
+            pass_after_core_reset(lead, ran);
+            outcome = {outcome, ran ? "r" : "a"};
+            if (lead < 3.0 * clk_period && ran)
+                fail($sformatf("pass request %0.2f ns after a core reset ends: the pass ran", lead));
+            if (lead > 4.0 * clk_period && !ran)
+                fail($sformatf("pass request %0.2f ns after a core reset ends: ABORTED", lead));
+        end
+        $display("[%0t] pass request 0.37 ns to %0.2f ns after a core reset, every half cycle: %s (a ABORTED, r ran)",
+                 $realtime, lead, outcome);
+
         // ring reset, with a one-beat matching pass that needs the table
         run_pass(1);
         outcome = "";
@@ -1172,6 +1238,42 @@ module elko_mic_tb;
 
         run_pass(2);
         run_pass(3);
+    endtask
+
+    // A one-beat histogram pass is requested while rst_n is low, and rst_n rises lead ns
+    // before the request reaches the core. CONTROL.REQ is set at the ring_clk edge that
+    // takes the last byte, and the request leaves the ring registers one edge later. The
+    // core judges a request at the fourth clk edge after rst_n rises, so one that arrives
+    // less than three periods after the release is aborted, and one that arrives more than
+    // four periods after it runs.
+    task automatic pass_after_core_reset(input real lead, output bit ran);
+        logic [15:0] value;
+        int          start;
+
+        beats_taken = 0;
+        start = ring.taken_bytes;
+        fork
+            ring_write(REG_CONTROL, 16'h0001);
+            begin
+                wait (ring.taken_bytes == start + 3);
+                rst_n = 1'b0;
+                wait (ring.taken_bytes == start + 4);
+                #(RING_PERIOD - lead);
+                rst_n = 1'b1;
+                ready_allowed = 1'b1;
+                stream(pass_word(2, 4), 1, $realtime + 6000.0);
+            end
+        join
+        ran = beats_taken == 1;
+        if (ran) begin
+            pass_count++;
+            finish_pass(1'b1);
+        end else begin
+            ready_allowed = 1'b0;
+            #(300.0 * clk_period);
+            wait_idle("request retired after a core reset");
+            expect_register(REG_STATUS, 16'h0020, "STATUS after a request aborted after a core reset");
+        end
     endtask
 
     // One request of pass 2 without accumulation, with a ring reset (which = 0) or a TRST
@@ -1290,7 +1392,46 @@ module elko_mic_tb;
                 fail($sformatf("ring reset at cycle %0d of a BIST request: BIST did not run", k));
         end
 
+        // BIST request raised just after a core reset
+        bist_after_core_reset(0.37, started);
+        if (started)
+            fail("BIST request 0.37 ns after a core reset ends: BIST ran");
+        bist_after_core_reset(5.5 * clk_period, started);
+        if (!started)
+            fail($sformatf("BIST request %0.2f ns after a core reset ends: BIST did not run", 5.5 * clk_period));
+
         run_bist(20'h0);
+    endtask
+
+    // The TAP sets its request level on the TCK edge that leaves Update-DR, and it
+    // reaches the core one edge later. rst_n rises lead ns before that.
+    task automatic bist_after_core_reset(input real lead, output bit started);
+        logic [63:0] data_out;
+        int          start;
+
+        tap_ir(IR_MBIST_CTRL);
+        start = tap.updates;
+        fork
+            tap_dr(1, 64'h1, data_out);
+            begin
+                wait (tap.updates == start + 1);
+                rst_n = 1'b0;
+                #(2.0 * TCK_PERIOD - lead);
+                rst_n = 1'b1;
+            end
+        join
+        #(300.0 * clk_period);
+        wait_idle("idle after a BIST request made just after a core reset");
+        tap_ir(IR_MBIST_STATUS);
+        tap_dr(22, 64'h0, data_out);
+        started = data_out[0];
+        if (data_out[21:0] !== (started ? 22'h3 : 22'h0))
+            fail($sformatf("BIST request %0.2f ns after a core reset: MBIST_STATUS %h", lead, data_out[21:0]));
+        tap_ir(IR_MBIST_CTRL);
+        tap_dr(1, 64'h0, data_out);
+        if (data_out[0] !== 1'b0)
+            fail($sformatf("BIST request %0.2f ns after a core reset: request still up", lead));
+        expect_register(REG_STATUS, 16'h0000, "STATUS after a BIST request made just after a core reset");
     endtask
 
     task automatic try_bist_with_reset(input int k, input int which, output bit started);
@@ -1366,16 +1507,16 @@ module elko_mic_tb;
 
         case (test_name)
             "workload": limit_ns = 200.0e3;
-            "hist": limit_ns = 100.0e3;
+            "hist": limit_ns = 400.0e3;
             "repeat": limit_ns = 2500.0e3;
             "linestart": limit_ns = 500.0e3;
             "stall": limit_ns = 200.0e3;
-            "reset": limit_ns = 300.0e3;
+            "reset": limit_ns = 600.0e3;
             "handshake_pass": limit_ns = 1200.0e3;
             "handshake_bist": limit_ns = 4000.0e3;
             "bist": limit_ns = 500.0e3;
             "idle": limit_ns = 100.0e3;
-            "rebuild_loop": limit_ns = 200.0e3;
+            "rebuild_loop": limit_ns = 300.0e3;
             default: limit_ns = 1.0;
         endcase
 
