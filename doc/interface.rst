@@ -367,7 +367,7 @@ in every case.
      - COLUMNS
      - RO
      - COLUMNS
-     - engine columns, the synthesis parameter (6 by default)
+     - engine columns, 7 in this block
    * - 0x06
      - REBUILD_CYCLES
      - RO

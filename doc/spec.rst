@@ -555,10 +555,16 @@ A seven-tap sum of 24-bit words does not fit one 7.692 ns stage, so every
 filter adds the symmetric pairs first (w0 = w6, w1 = w5, w2 = w4), forms the
 weights by shifts and adds, and is split over at least two register stages.
 The line buffers (six rows of S and six rows of LJ, 3,456 and 2,112 flops)
-are register files with write enables, not shift registers. COLUMNS
-(parameter, default 6, accepted 3 to 7) is the number of marginal bins a
-cycle in the marginal step, one ``mi_column`` filter and log unit each, and
-it can be read at ring register COLUMNS.
+are register files with write enables, not shift registers. COLUMNS is the
+number of marginal bins a cycle in the marginal step, one ``mi_column``
+filter and log unit each. The engine accepts 3 to 7, and ring register
+COLUMNS reads the value that the block was built with.
+
+The block is built with COLUMNS = 7. The plan had six, but synthesis of the
+full design gave 101,401 cells without buffers and ties at six columns and
+103,689 at seven, which is nearer the planned 105,000. Because the schedule below no longer depends on COLUMNS, the
+extra column changes only the size of the marginal step. The testbench also
+runs the histogram, rebuild and workload cases at three and six columns.
 
 Schedule and rebuild time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,11 +598,16 @@ engine's length from its start pulse to its done pulse is
 874 + 2 x LINE_DELAY + 4 x FILTER_DELAY + LOG_DELAY + 2 x HIST_STAGES + TBL_STAGES,
 which is 892 cycles at the top's settings (LINE_DELAY 1, FILTER_DELAY 3,
 LOG_DELAY 2, HIST_STAGES 0, TBL_STAGES 2), so P = 28 and REBUILD_CYCLES
-reads 893. The limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,080.9
-at COLUMNS = 6 and 973.7 at COLUMNS = 7. The top sets COLUMNS = 7. Measured at
-the pins, from the cycle in which the pix_last beat of a histogram pass is
-accepted to the first cycle of the next pass, the gap is 16 + 893 = 909
-cycles.
+reads 893. The limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,831.9
+at COLUMNS = 3, 1,080.9 at COLUMNS = 6 and 973.7 at COLUMNS = 7.
+
+Measured at the pins, the gap is 909 cycles. The testbench counts it from the
+rising edge that takes the pix_last beat of a histogram pass to the edge that
+takes the first beat of the next pass, which was requested during the rebuild
+and has pix_valid held high. The 16 cycles beside the 893 of REBUILD_CYCLES
+are the 10 cycles of drain before the rebuild, one idle cycle, the four-cycle
+acceptance of the waiting request and the cycle in which pix_ready rises. A
+request that arrives after the rebuild adds its crossing time.
 REBUILD_CYCLES reports the length of the last rebuild (the cycles the
 sequencer spends in REBUILD), and the testbench holds it to the limit.
 

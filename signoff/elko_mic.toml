@@ -45,6 +45,20 @@ top = "elko_mic_tb"
 files = ["tb/models/*.v", "tb/*.sv"]
 plusargs = ["+test=bist +sram_fault=all"]
 
+# The top is built with seven columns. The same bench at three and six columns runs the histogram,
+# rebuild and workload cases against the model, with the rebuild held to the limit of each count.
+[[extra_bench]]
+top = "elko_mic_tb"
+files = ["tb/models/*.v", "tb/*.sv"]
+defines = ["ELKO_COLUMNS=3"]
+plusargs = ["+test=hist", "+test=rebuild_loop", "+test=workload"]
+
+[[extra_bench]]
+top = "elko_mic_tb"
+files = ["tb/models/*.v", "tb/*.sv"]
+defines = ["ELKO_COLUMNS=6"]
+plusargs = ["+test=hist", "+test=rebuild_loop", "+test=workload"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
