@@ -350,6 +350,8 @@ module elko_mic (
     wire        bist_a_ren;
     wire [8:0]  bist_a_addr;
     wire [31:0] bist_a_din;
+    wire        bist_2p_a_men;
+    wire        bist_2p_a_wen;
     wire        bist_b_men;
     wire        bist_b_wen;
     wire        bist_b_ren;
@@ -375,6 +377,8 @@ module elko_mic (
         .bist_a_ren  (bist_a_ren),
         .bist_a_addr (bist_a_addr),
         .bist_a_din  (bist_a_din),
+        .bist_2p_a_men (bist_2p_a_men),
+        .bist_2p_a_wen (bist_2p_a_wen),
         .bist_b_men  (bist_b_men),
         .bist_b_wen  (bist_b_wen),
         .bist_b_ren  (bist_b_ren),
@@ -391,22 +395,23 @@ module elko_mic (
 
     // One stage out and one back for each macro group: the histogram macros
     // in the west zone and the two table pair-rows. The table rows take the
-    // port A set only. The two-port macros read on port A and write on port B
-    // alone, because the A set also carries every write for the table macros
-    // and a write on both ports of one word in one cycle is undefined.
-    wire [88:0]  bist_bus;
+    // port A set only. The histogram macros take port A enables of their own,
+    // because the A set carries every write for the table macros. Both of
+    // their ports take port B's data bits, since BIST writes the same word on
+    // either port.
+    wire [90:0]  bist_bus;
     wire [77:0]  bist_row_bus;
     reg          bist_sel_hist_q;
     reg          bist_sel_north_q;
     reg          bist_sel_south_q;
-    reg  [88:0]  bist_hist_q;         // {clear, cmp_b, cmp_a, expect, port B, port A reads}
+    reg  [90:0]  bist_hist_q;         // {clear, cmp_b, cmp_a, expect, port B, port A}
     reg  [77:0]  bist_north_q;        // {clear, cmp_a, expect, port A}
     reg  [77:0]  bist_south_q;
     reg  [3:0]   fail_hist_q;
     reg  [7:0]   fail_north_q;
     reg  [7:0]   fail_south_q;
 
-    assign bist_bus     = {bist_clear, bist_cmp_b, bist_cmp_a, bist_expect, bist_b_din, bist_b_addr, bist_b_ren, bist_b_wen, bist_b_men, bist_a_addr, bist_a_ren};
+    assign bist_bus     = {bist_clear, bist_cmp_b, bist_cmp_a, bist_expect, bist_b_din, bist_b_addr, bist_b_ren, bist_b_wen, bist_b_men, bist_a_addr, bist_a_ren, bist_2p_a_wen, bist_2p_a_men};
     assign bist_row_bus = {bist_clear, bist_cmp_a, bist_expect, bist_a_din, bist_a_addr, bist_a_ren, bist_a_wen, bist_a_men};
 
     always @(posedge clk_mbist or negedge core_rst_n) begin
@@ -414,7 +419,7 @@ module elko_mic (
             bist_sel_hist_q  <= 1'b0;
             bist_sel_north_q <= 1'b0;
             bist_sel_south_q <= 1'b0;
-            bist_hist_q      <= 89'd0;
+            bist_hist_q      <= 91'd0;
             bist_north_q     <= 78'd0;
             bist_south_q     <= 78'd0;
             fail_hist_q      <= 4'd0;
@@ -510,19 +515,19 @@ module elko_mic (
                 .b_rdata     (hist_b_rdata[32*lane+31:32*lane]),
                 .bist_sel    (bist_sel_hist_q),
                 .bist_a_men  (bist_hist_q[0]),
-                .bist_a_wen  (1'b0),
-                .bist_a_ren  (bist_hist_q[0]),
-                .bist_a_addr (bist_hist_q[9:1]),
-                .bist_a_din  (32'd0),
-                .bist_b_men  (bist_hist_q[10]),
-                .bist_b_wen  (bist_hist_q[11]),
-                .bist_b_ren  (bist_hist_q[12]),
-                .bist_b_addr (bist_hist_q[21:13]),
-                .bist_b_din  (bist_hist_q[53:22]),
-                .bist_cmp_a  (bist_hist_q[86]),
-                .bist_cmp_b  (bist_hist_q[87]),
-                .bist_expect (bist_hist_q[85:54]),
-                .bist_clear  (bist_hist_q[88]),
+                .bist_a_wen  (bist_hist_q[1]),
+                .bist_a_ren  (bist_hist_q[2]),
+                .bist_a_addr (bist_hist_q[11:3]),
+                .bist_a_din  (bist_hist_q[55:24]),
+                .bist_b_men  (bist_hist_q[12]),
+                .bist_b_wen  (bist_hist_q[13]),
+                .bist_b_ren  (bist_hist_q[14]),
+                .bist_b_addr (bist_hist_q[23:15]),
+                .bist_b_din  (bist_hist_q[55:24]),
+                .bist_cmp_a  (bist_hist_q[88]),
+                .bist_cmp_b  (bist_hist_q[89]),
+                .bist_expect (bist_hist_q[87:56]),
+                .bist_clear  (bist_hist_q[90]),
                 .bist_fail   (hist_fail[lane])
             );
         end

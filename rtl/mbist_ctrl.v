@@ -14,6 +14,8 @@ module mbist_ctrl #(
     output wire        bist_a_ren,
     output wire [8:0]  bist_a_addr,
     output wire [31:0] bist_a_din,
+    output wire        bist_2p_a_men,
+    output wire        bist_2p_a_wen,
     output wire        bist_b_men,
     output wire        bist_b_wen,
     output wire        bist_b_ren,
@@ -54,6 +56,8 @@ module mbist_ctrl #(
     reg         a_men_q;
     reg         a_wen_q;
     reg         a_ren_q;
+    reg         a_2p_men_q;
+    reg         a_2p_wen_q;
     reg         b_men_q;
     reg         b_wen_q;
     reg         b_ren_q;
@@ -68,6 +72,7 @@ module mbist_ctrl #(
     wire        read_op;
     wire        write_op;
     wire        final_read;
+    wire        port_a_write;
     wire        read_ones;
     wire        write_ones;
     wire        descending;
@@ -80,11 +85,15 @@ module mbist_ctrl #(
     // ELEMENT DECODE
     // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
     // 4 down(r1,w0), 5 up(r0) on both ports of the two-port macros.
+    // The two-port macros write through port A in elements 1 and 4 and through
+    // port B in the others. Each port then writes both values in both address
+    // orders, and the port-A write path that the clear uses is tested.
     assign march = (phase_q == PHASE_MARCH);
     assign paired = (element_q != 3'd0) && (element_q != 3'd5);
     assign read_op = march && ((element_q == 3'd5) || (paired && !second_q));
     assign write_op = march && ((element_q == 3'd0) || (paired && second_q));
     assign final_read = march && (element_q == 3'd5);
+    assign port_a_write = (element_q == 3'd1) || (element_q == 3'd4);
     assign read_ones = (element_q == 3'd2) || (element_q == 3'd4);
     assign write_ones = (element_q == 3'd1) || (element_q == 3'd3);
     assign descending = (element_q == 3'd3) || (element_q == 3'd4);
@@ -168,10 +177,10 @@ module mbist_ctrl #(
     // Every bus signal goes through the same stages in the top, so only the
     // compare has to be lined up here. A read presented in cycle t is in the
     // wrapper's read-data register in cycle t + 2, so bist_cmp and
-    // bist_expect follow the read enables by two cycles. Writes go out on
-    // both sets, port B for the two-port macros and the A set for the
-    // single-port ones. The top must tie bist_a_wen low at the two-port
-    // wrappers, or both of their ports would write one word in one cycle.
+    // bist_expect follow the read enables by two cycles. The single-port
+    // macros take the A set, which carries every write. The two-port macros
+    // take bist_2p_a_men and bist_2p_a_wen on port A in place of the A set's
+    // enables, so that each write goes to one of their ports only.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sel_q <= 1'b0;
@@ -179,6 +188,8 @@ module mbist_ctrl #(
             a_men_q <= 1'b0;
             a_wen_q <= 1'b0;
             a_ren_q <= 1'b0;
+            a_2p_men_q <= 1'b0;
+            a_2p_wen_q <= 1'b0;
             b_men_q <= 1'b0;
             b_wen_q <= 1'b0;
             b_ren_q <= 1'b0;
@@ -193,8 +204,10 @@ module mbist_ctrl #(
             a_men_q <= read_op || write_op;
             a_wen_q <= write_op;
             a_ren_q <= read_op;
-            b_men_q <= write_op || final_read;
-            b_wen_q <= write_op;
+            a_2p_men_q <= read_op || (write_op && port_a_write);
+            a_2p_wen_q <= write_op && port_a_write;
+            b_men_q <= (write_op && !port_a_write) || final_read;
+            b_wen_q <= write_op && !port_a_write;
             b_ren_q <= final_read;
             op_address_q <= address_q;
             op_ones_q <= write_ones;
@@ -214,6 +227,8 @@ module mbist_ctrl #(
     assign bist_a_ren = a_ren_q;
     assign bist_a_addr = op_address_q;
     assign bist_a_din = {32{op_ones_q}};
+    assign bist_2p_a_men = a_2p_men_q;
+    assign bist_2p_a_wen = a_2p_wen_q;
     assign bist_b_men = b_men_q;
     assign bist_b_wen = b_wen_q;
     assign bist_b_ren = b_ren_q;
