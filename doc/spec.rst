@@ -589,11 +589,21 @@ Memory BIST
    up or down (r0)}
 
 Here 0 is the word 0x00000000 and 1 is 0xFFFFFFFF, with byte masks all ones.
-The two-port macros are written on port B and read on port A, and the last
-element reads on port B as well. The single-port macros use their one port.
 A run is 10 operations per word over 512 words, 5,120 cycles, plus a short
 setup and the drain of the last compares. A clear of 256 cycles follows, and
 the table is invalid afterwards.
+
+The single-port macros use their one port. On the two-port macros each
+operation is given its port:
+
+   {up (w0 B); up (r0 A, w1 A); up (r1 A, w0 B); down (r0 A, w1 B);
+   down (r1 A, w0 A); up (r0 A and B)}
+
+Each port writes both values, once in ascending and once in descending order,
+and no word is written on both ports in one cycle. Port A writes as the clear
+does, so a macro whose port A cannot write fails BIST rather than leaving old
+counts behind a clear. The last element reads every word on both ports in the
+same cycle.
 
 The sequencer drives one broadcast bus, registered on its way to the 20
 wrappers (``BUS_STAGES``, default 1). Each wrapper muxes the bus onto the
@@ -603,8 +613,8 @@ mismatch sets that macro's sticky fail bit. The macros' own BIST ports are
 tied off (``*_BIST_EN`` = 0), and ``A_DLY`` and ``B_DLY`` are tied to 1 as the
 macro datasheet requires. ``busy`` from the sequencer opens every clock gate
 that BIST needs, so a run works from idle. A run is started and read through
-the TAP (see ``interface.rst``), following the scheme in *基于JTAG的MBIST设计实现*
-(MBIST design based on JTAG), section 2.
+the TAP (see *Elko-MIC interface*, Test port), following the scheme in
+*基于JTAG的MBIST设计实现* (MBIST design based on JTAG), section 2.
 
 
 Scan
