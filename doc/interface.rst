@@ -552,10 +552,12 @@ Requests that meet
    * - matching pass requested while TABLE_VALID is 0
      - Acknowledged and refused. REFUSED is set, no pass or rebuild runs,
        ``pix_ready`` stays 0 and PASS_COUNT does not change.
-   * - core reset while a pass or BIST request is high
+   * - core reset while a pass or BIST request is high, or a request that
+       reaches the core less than three ``clk`` periods after ``rst_n`` rises
      - After the reset the request is acknowledged without running. For a
        pass request ABORTED is set, and for a BIST request MBIST_STATUS stays
-       at zero. The requester must request again.
+       at zero. The requester must request again. A request that reaches the
+       core five ``clk`` periods or more after the release runs.
    * - ring reset while a pass request is high
      - The request is withdrawn. If the core had not yet accepted it, nothing
        runs. If it had, the pass runs with its copied configuration.

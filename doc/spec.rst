@@ -562,8 +562,9 @@ COLUMNS reads the value that the block was built with.
 
 The block is built with COLUMNS = 7. The plan had six, but synthesis of the
 full design gave 101,401 cells without buffers and ties at six columns and
-103,689 at seven, which is nearer the planned 105,000. Because the schedule below no longer depends on COLUMNS, the
-extra column changes only the size of the marginal step. The testbench also
+103,689 at seven, which is nearer the planned 105,000. Because the schedule
+below no longer depends on COLUMNS, the extra column changes only the size of
+the marginal step. The testbench also
 runs the histogram, rebuild and workload cases at three and six columns.
 
 Schedule and rebuild time
