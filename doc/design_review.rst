@@ -101,9 +101,10 @@ last changed this table; runs/ holds the layout figures.
      - serious
      - The BIST busy signal opens every clock gate that BIST needs.
      - ``+test=bist`` from idle through the TAP, on RTL and the final
-       netlist, with no macro and with one macro made to fail
-       (``+sram_fault=u_cost[9]``), and on RTL with every macro made to
-       fail (``+sram_fault=all``)
+       netlist, with no macro and with two made to fail
+       (``+sram_fault=u_cost[9]``, and a port A write fault on
+       ``u_hist[1]``), and on RTL with every macro made to fail
+       (``+sram_fault=all``)
      - pass on RTL in all three runs, and on the final netlist in
        sign-off's gate simulation of the first two (r08)
    * - R9
@@ -227,6 +228,70 @@ last changed this table; runs/ holds the layout figures.
      - ``+test=hist`` (REBUILD_CYCLES against the limit),
        ``+test=rebuild_loop``
      - pass, 909 of 973.7 cycles
+   * - E1
+     - The zero rows that flush the column filters after row 31 pass through
+       C1 and the LOG, so LJ of rows 32 to 34 would not be the padding value
+       (cost(31,31) 1,793 instead of 2,069 when only S(31,31) = 4,000), and
+       rows before row 0 could read what an earlier rebuild left in the line
+       buffers.
+     - serious
+     - None needed. The engine already zeroed log rows outside 0 to 31 and
+       masked S rows not yet written in the rebuild. Under the padding rule
+       of E3 the C3 filter takes row 0 or row 31 in their place.
+     - ``+test=rebuild_loop`` (counts only in rows 29 to 31, then only in
+       rows 0 to 2, then S(31,31) alone, each table read in full against the
+       model)
+     - already handled: the test passed on the RTL before E3, and passes now
+   * - E2
+     - The interface gave six columns as the default while the top sets
+       seven, and only seven was simulated although 3 to 7 are accepted.
+     - minor
+     - The documents give seven columns and the reason. The testbench builds
+       the design at three and six columns as well.
+     - extra benches at ``ELKO_COLUMNS`` 3 and 6 (``+test=hist``,
+       ``+test=rebuild_loop``, ``+test=workload``)
+     - fixed, the runs pass with REBUILD_CYCLES 893 against 1,831.9 and
+       1,080.9
+   * - E3
+     - Zero padding of log values leaves the weights at an edge summing to
+       42 of 64, so the 64 log2 N in each log does not cancel. A uniform
+       histogram gives cost(0,0) 1,976 at N = 4,096 and 1,854 at saturation,
+       and clipped pixels make such edge bins common.
+     - serious
+     - The log filters (HM, C3 and HJ) repeat the edge value, and the count
+       filters keep zero padding. Model, specification and engine changed
+       together.
+     - ``+test=hist`` (uniform histogram at s = 4 and 40, diagonal one at
+       s = 40 and 400, tables read in full), the model's edge check
+     - fixed, uniform costs 2,046 to 2,049 at every N and diagonal
+       cost(0,0) 1,839 to 1,842 for s = 8 to 60,000
+   * - E4
+     - The clear writes the histogram macros through port A, but March C-
+       wrote only through port B. A macro whose port A cannot write passed
+       BIST and then kept old counts through the clear.
+     - serious
+     - Two March elements write the two-port macros through port A, so each
+       port writes both values in both orders.
+     - ``+test=bist +sram_fault=u_cost[9] +sram_fault_port_a_write=u_hist[1]``
+     - fixed, the run failed before the change (only ``u_cost[9]`` flagged)
+       and passes now
+   * - E5
+     - A pass request raised a few ns after ``rst_n`` rises is high when the
+       core first judges requests, so it is acknowledged unrun and reported
+       ABORTED, though the outcome table gave that only for a request high
+       during the reset. The rebuild gap was also read as 913 cycles.
+     - minor
+     - The window is stated in the specification and the interface: a
+       request reaching the core less than three ``clk`` periods after the
+       release is aborted, and one five periods or more after it runs. The
+       gap breakdown is given as the testbench counts it.
+     - ``+test=handshake_pass`` (requests every half period from 0.37 to
+       42.7 ns after the release), ``+test=handshake_bist``, ``+test=hist``
+       (gap)
+     - the window is documented and held by the test. The gap is 909 cycles
+       with the four-cycle acceptance in it, so the reading of 913 counted
+       the acceptance twice.
 
-The engine schedule adopted for S5 changes the architecture and has not yet
-been checked in the same way.
+The engine schedule adopted for S5 was checked afterwards in the same way, by
+working cases through the specification and the interface. E1 to E5 are the
+cases found, and their runs stand in the testbench.
