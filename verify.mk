@@ -20,8 +20,11 @@ early: $(PLACED_DEF)
 # alone, because its own process took 18 GB and was stopped for want of memory beside two power runs.
 SIGNOFF_OUT = build/signoff/$(DESIGN)
 
+# SIGNOFF_FLAGS=--record makes the whole run of 'make signoff' write runs/signoff.csv as well.
+SIGNOFF_FLAGS ?=
+
 signoff-full: gds
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) $(SIGNOFF_FLAGS)
 
 # The whole sign-off that also writes its main figures into runs/signoff.csv, against which the record
 # check judges every later run.
