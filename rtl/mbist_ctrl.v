@@ -71,7 +71,7 @@ module mbist_ctrl #(
     wire        paired;
     wire        read_op;
     wire        write_op;
-    wire        final_read;
+    wire        port_b_read;
     wire        port_a_write;
     wire        read_ones;
     wire        write_ones;
@@ -84,15 +84,16 @@ module mbist_ctrl #(
 
     // ELEMENT DECODE
     // Elements: 0 up(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
-    // 4 down(r1,w0), 5 up(r0) on both ports of the two-port macros.
-    // The two-port macros write through port A in elements 1 and 4 and through
-    // port B in the others. Each port then writes both values in both address
-    // orders, and the port-A write path that the clear uses is tested.
+    // 4 down(r1,w0), 5 up(r0). The two-port macros write through port A in
+    // elements 1 and 4 and through port B in the others, so each port writes
+    // both values in both address orders and the port A write path that the
+    // clear uses is tested. They read on both ports in elements 2 and 5, so
+    // port B reads both values too.
     assign march = (phase_q == PHASE_MARCH);
     assign paired = (element_q != 3'd0) && (element_q != 3'd5);
     assign read_op = march && ((element_q == 3'd5) || (paired && !second_q));
     assign write_op = march && ((element_q == 3'd0) || (paired && second_q));
-    assign final_read = march && (element_q == 3'd5);
+    assign port_b_read = read_op && ((element_q == 3'd2) || (element_q == 3'd5));
     assign port_a_write = (element_q == 3'd1) || (element_q == 3'd4);
     assign read_ones = (element_q == 3'd2) || (element_q == 3'd4);
     assign write_ones = (element_q == 3'd1) || (element_q == 3'd3);
@@ -206,9 +207,9 @@ module mbist_ctrl #(
             a_ren_q <= read_op;
             a_2p_men_q <= read_op || (write_op && port_a_write);
             a_2p_wen_q <= write_op && port_a_write;
-            b_men_q <= (write_op && !port_a_write) || final_read;
+            b_men_q <= (write_op && !port_a_write) || port_b_read;
             b_wen_q <= write_op && !port_a_write;
-            b_ren_q <= final_read;
+            b_ren_q <= port_b_read;
             op_address_q <= address_q;
             op_ones_q <= write_ones;
             cmp_a_pipe_q <= {cmp_a_pipe_q[0], a_ren_q};
