@@ -596,14 +596,14 @@ the table is invalid afterwards.
 The single-port macros use their one port. On the two-port macros each
 operation is given its port:
 
-   {up (w0 B); up (r0 A, w1 A); up (r1 A, w0 B); down (r0 A, w1 B);
+   {up (w0 B); up (r0 A, w1 A); up (r1 A and B, w0 B); down (r0 A, w1 B);
    down (r1 A, w0 A); up (r0 A and B)}
 
 Each port writes both values, once in ascending and once in descending order,
 and no word is written on both ports in one cycle. Port A writes as the clear
 does, so a macro whose port A cannot write fails BIST rather than leaving old
-counts behind a clear. The last element reads every word on both ports in the
-same cycle.
+counts behind a clear. Where both ports read, they read the same word in the
+same cycle, so port B also reads both values.
 
 The sequencer drives one broadcast bus, registered on its way to the 20
 wrappers (``BUS_STAGES``, default 1). Each wrapper muxes the bus onto the
