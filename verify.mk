@@ -1,6 +1,6 @@
 # VERIFICATION AND SIGN-OFF TARGETS
 SIGNOFF_CONFIG = signoff/elko_mic.toml
-SIGNOFF_CHECKS_CI = lock,design,bench,coverage,mutants,goals
+SIGNOFF_CHECKS_CI = lock,design,bench,coverage,mutants,placement,goals
 PLACED_DEF = $(BUILD_DIR)/3_place.def
 
 # Reference vectors are generated files: the committed copy must equal what the model writes.
@@ -8,8 +8,9 @@ model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff-ci
+# The die area goal takes its figure from the placement check, so this run follows the layout.
+signoff-ci: $(BUILD_DIR)/6_final.def
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --only $(SIGNOFF_CHECKS_CI) --out build/signoff-ci
 
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
@@ -52,6 +53,6 @@ power-tests:
 	! python3 scripts/idle_ratio.py tests/idle/idle_high.tsv tests/idle/busy.tsv
 	bash tests/power/run_tests.sh
 
-ci: model signoff-ci power-tests ci-flow early scan-check xcheck
+ci: model power-tests ci-flow early scan-check xcheck signoff-ci
 
 .PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff power-tests ci
