@@ -18,6 +18,13 @@ release_regions
 # region would keep these buffers away from the pins in its zone.
 buffer_ports
 
+# buffer_ports skips inputs held by case analysis in these constraints. The scan enable and scan mode get
+# their buffers here, so that hold repair can delay a branch of the enable tree instead of meeting a
+# flop that hangs on the port's own net.
+foreach name {scan_en scan_mode} {
+    insert_buffer -buffer_cell $case_port_buffer -net [get_nets $name] -buffer_name ${name}_port
+}
+
 # Timing repair in later stages removes a port's buffer where it sees no gain (jtag_trst_n lost its own in
 # the tree stage), so the net between each switching port and its buffer is left alone from here on.
 foreach port [[ord::get_db_block] getBTerms] {

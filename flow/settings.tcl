@@ -72,6 +72,7 @@ set control_height 300.0                ;# sequencer and BIST control, centre of
 set place_density uniform
 set mux_cells sg13g2_a22oi_1
 set place_seed 1
+set case_port_buffer sg13g2_buf_4        ;# scan enable and scan mode, which buffer_ports skips
 set clock_ports {clk ring_clk jtag_tck}   ;# the clock tree builder owns these nets
 
 # CLOCK TREE AND REPAIR
