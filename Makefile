@@ -77,7 +77,7 @@ $(STAMP_DIR)/final_timing: $(BUILD_DIR)/6_final.odb FORCE
 $(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def FORCE
 	$(call stamp,$< flow/gds.py $(CELL_GDS) $(MACRO_GDS),klayout $(GDS_ALLOW_EMPTY))
 $(STAMP_DIR)/views: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT))
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT) $(CORNERS) $(MODES))
 
 FORCE:
 
@@ -152,15 +152,28 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log; cat $(LOG_DIR)/gds.time
 
+# VIEWS
+# Each corner's model is written in a session of its own, because with the slow and fast corners loaded
+# together the fast model took the slow corner's minimum periods. Each mode's constraints are written alike.
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_SDC = $(CONSTRAINTS_DIR)/$(DESIGN)_views.sdc
+VIEW_COPIES = $(foreach suffix,v spef gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
+VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
 	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR)) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_FILES) $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@for mode in $(MODES); do \
+	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR)) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach name,$(CORNERS) $(MODES),$(LOG_DIR)/views_$(name).time)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
@@ -225,7 +238,7 @@ route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
 gds: $(BUILD_DIR)/6_final.gds
-views: $(VIEWS_DIR)/$(DESIGN).lef
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_COPIES)
 ci-flow: place check-floorplan check-routed equiv
 
 tool-versions:
