@@ -175,6 +175,38 @@ $(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
+# VIEWS CHECK
+# Every port's slack through the timing model in a wrapper must agree with flat timing of the netlist and
+# SPEF at each corner, within the bounds that scripts/views_check.py states. The kept bad case moves two
+# arcs of the model, and the check must fail on exactly those two.
+VIEWS_CHECK = python3 scripts/views_check.py --threads $(VIEWS_CHECK_THREADS)
+VIEWS_CHECK_THREADS ?= 4
+VIEWS_CHECK_DIR = $(REPORTS_DIR)/views_check
+VIEWS_BAD_CASE = tests/cases/views_shifted
+VIEWS_BAD_DIR = $(BUILD_DIR)/cases/views_shifted
+VIEWS_BAD_CORNERS = slow fast
+VIEW_MODELS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEW_MODELS): $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_BAD_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_BAD_CASE)/shift.py
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 $(VIEWS_BAD_CASE)/shift.py $* $< $@
+
+views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESIGN)_$(corner).lib)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --layout $(BUILD_DIR) --out $(VIEWS_CHECK_DIR) > $(LOG_DIR)/views_check.log 2>&1 \
+	    || { grep "FAIL" $(LOG_DIR)/views_check.log | head -40; exit 1; }
+	@grep "model at most\|not compared\|tolerance\|views check" $(LOG_DIR)/views_check.log
+	@if $(VIEWS_CHECK) --views $(VIEWS_BAD_DIR) --corners $(VIEWS_BAD_CORNERS) --flat $(VIEWS_CHECK_DIR) \
+	    --out $(VIEWS_CHECK_DIR)/bad_case > $(LOG_DIR)/views_check_bad.log 2>&1; then \
+	    echo "the views check passed $(VIEWS_BAD_CASE), which it must fail"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOG_DIR)/views_check_bad.log
+	@test "$$(grep -c '^FAIL' $(LOG_DIR)/views_check_bad.log)" = 2 \
+	    && test "$$(grep -c '^FAIL \(slow cost_ready setup\|fast pix_data\[0\] hold\):' $(LOG_DIR)/views_check_bad.log)" = 2 \
+	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
+	@echo "$(VIEWS_BAD_CASE) fails as it must"
+
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
 # netlist with its own settings, and checked against the flow's own.
@@ -245,7 +277,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions
+    tool-versions views-check
 
 include verify.mk
 include tools/checks.mk
