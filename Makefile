@@ -251,12 +251,15 @@ equiv: $(BUILD_DIR)/6_final.v
 	@tail -2 $(LOG_DIR)/equiv.log; cat $(LOG_DIR)/equiv.time
 
 # PICTURES
+# Labels and highlights need the GUI, which runs offscreen. The labelled layout is the README's picture.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+PICTURE_GUI = QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_splash
 
 pictures: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def
 	DEF=$< STAGE=place $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	DEF=$(BUILD_DIR)/6_final.def STAGE=final $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	DEF=$(BUILD_DIR)/6_final.def STAGE=final $(PICTURE_GUI) flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
+	cp $(REPORTS_DIR)/layout_units.png doc/figures/layout_units.png
 
 # TARGETS
 # The default goal builds the GDS and the hand-off views: abstract LEF, Liberty by corner, netlist, SPEF

@@ -10,9 +10,123 @@ if {$env(STAGE) eq "place"} {
 
     # The estimate of routing demand before global routing.
     save_image -width 800 \
+        -display_option [list {Instances/Physical/Fill cell} false] \
         -display_option [list {Heat Maps/Estimated Congestion (RUDY)} true] \
         $pictures/congestion.png
-} else {
-    # A small picture of the routed block, without the cell fill, for the README.
-    save_image -width 640 -display_option [list {Instances/Physical/Fill cell} false] $pictures/layout.png
+} elseif {[catch {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+
+    # UNITS
+    # Cells of the three zones are highlighted, in yellow, cyan and magenta, and each macro is named by its unit.
+    set units {
+        engine  1 {^u_engine\.}
+        window  2 {^(u_pix_in|u_window|u_hist_select|u_cost_select)\.}
+        control 3 {^(u_pass|u_mbist|u_ring|u_tap)\.}
+    }
+    foreach {unit group pattern} $units {
+        set sum_x($unit) 0.0
+        set sum_y($unit) 0.0
+        set count($unit) 0
+    }
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set box [$inst getBBox]
+        if {[[$inst getMaster] isBlock]} {
+            regexp {^(u_(hist|cost)\[\d+\])} $name -> owner
+            add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] -anchor center -color black -size 22 $owner
+            continue
+        }
+        foreach {unit group pattern} $units {
+            if {![regexp $pattern $name]} continue
+            gui::highlight_inst [$inst getName] $group
+            set sum_x($unit) [expr {$sum_x($unit) + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set sum_y($unit) [expr {$sum_y($unit) + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            incr count($unit)
+            break
+        }
+    }
+    foreach {unit group pattern} $units {
+        add_label -position [list [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]] \
+            -anchor center -color white -size 30 $unit
+    }
+
+    # PIN EDGES
+    # Each edge's label points at the middle of its pins.
+    set margin_x 380.0
+    set margin_y 200.0
+    foreach edge {west east south} { set span($edge) {} }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            if {[$box xMin] <= [$die xMin]} {
+                lappend span(west) [expr {[$box yMin] / double($dbu)}]
+            } elseif {[$box xMax] >= [$die xMax]} {
+                lappend span(east) [expr {[$box yMin] / double($dbu)}]
+            } else {
+                lappend span(south) [expr {[$box xMin] / double($dbu)}]
+            }
+        }
+    }
+    foreach edge {west east south} {
+        set low($edge) [tcl::mathfunc::min {*}$span($edge)]
+        set high($edge) [tcl::mathfunc::max {*}$span($edge)]
+    }
+    add_label -position [list -15 [expr {($low(west) + $high(west)) / 2}]] -anchor "right center" -color white \
+        -size 22 "pix_* \u25B6"
+    add_label -position [list [expr {$width + 15}] [expr {($low(east) + $high(east)) / 2}]] -anchor "left center" \
+        -color white -size 22 "\u25C0 cost_*"
+    add_label -position [list $low(south) [expr {-0.55 * $margin_y}]] -anchor "top left" -color white -size 20 \
+        "\u25B2 clk, resets, ring, TAP, scan"
+
+    # SUPPLY TAPS
+    # Taps are numbered from west to east along each edge, as the tap current report names them.
+    set landings {}
+    foreach name {VDD VSS} {
+        foreach bterm [[$block findNet $name] getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] { lappend landings [list [$box xMin] [$box xMax] [$box yMax]] }
+            }
+        }
+    }
+    foreach edge {north south} {
+        set centres {}
+        foreach landing $landings {
+            lassign $landing x1 x2 y2
+            if {($edge eq "north") == ($y2 >= [$die yMax])} { lappend centres [expr {($x1 + $x2) / 2.0 / $dbu}] }
+        }
+        set centres [lsort -real $centres]
+        set number 0
+        foreach {vss vdd} $centres {
+            set x [expr {($vss + $vdd) / 2}]
+            set name "[string toupper [string index $edge 0]][incr number]"
+            if {$edge eq "north"} {
+                add_label -position [list $x [expr {$height + 5}]] -anchor "bottom center" -color orange -size 20 \u25BC
+                add_label -position [list [expr {$x - 40}] [expr {$height + 5}]] -anchor "bottom right" -color orange \
+                    -size 20 $name
+            } else {
+                add_label -position [list $x -5] -anchor "top center" -color orange -size 20 \u25B2
+                add_label -position [list [expr {$x + 40}] -5] -anchor "top left" -color orange -size 20 $name
+            }
+        }
+    }
+
+    save_image -area [list -$margin_x -$margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]] -width 1600 \
+        -display_option [list {Instances/Physical/Fill cell} false] \
+        -display_option [list {Nets/Signal} false] \
+        -display_option [list {Nets/Clock} false] \
+        -display_option [list {Nets/Power} false] \
+        -display_option [list {Nets/Ground} false] \
+        -display_option [list {Misc/Instances/Names} false] \
+        $pictures/layout_units.png
+} message]} {
+    # In the GUI an error leaves the window open and the run never ends, so it ends here.
+    puts "Error: $message"
+    exit 1
 }
+exit
