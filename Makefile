@@ -77,7 +77,7 @@ $(STAMP_DIR)/final_timing: $(BUILD_DIR)/6_final.odb FORCE
 $(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def FORCE
 	$(call stamp,$< flow/gds.py $(CELL_GDS) $(MACRO_GDS),klayout $(GDS_ALLOW_EMPTY))
 $(STAMP_DIR)/views: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT))
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT) $(CORNERS) $(MODES))
 
 FORCE:
 
@@ -152,15 +152,60 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	    || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -1 $(LOG_DIR)/gds.log; cat $(LOG_DIR)/gds.time
 
+# VIEWS
+# Each corner's model is written in a session of its own, because with the slow and fast corners loaded
+# together the fast model took the slow corner's minimum periods. Each mode's constraints are written alike.
 VIEWS_DIR = $(BUILD_DIR)/views
+VIEWS_SDC = $(CONSTRAINTS_DIR)/$(DESIGN)_views.sdc
+VIEW_COPIES = $(foreach suffix,v spef gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
+VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
 	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR)) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
-	cp $(FINAL_FILES) $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	@for mode in $(MODES); do \
+	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR)) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
+	done
+	@cat $(foreach name,$(CORNERS) $(MODES),$(LOG_DIR)/views_$(name).time)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(DESIGN).%: $(BUILD_DIR)/6_final.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# VIEWS CHECK
+# Every port's slack through the timing model in a wrapper must agree with flat timing of the netlist and
+# SPEF at each corner, within the bounds that scripts/views_check.py states. The kept bad case moves two
+# arcs of the model, and the check must fail on exactly those two.
+VIEWS_CHECK = python3 scripts/views_check.py --threads $(VIEWS_CHECK_THREADS)
+VIEWS_CHECK_THREADS ?= 4
+VIEWS_CHECK_DIR = $(REPORTS_DIR)/views_check
+VIEWS_BAD_CASE = tests/cases/views_shifted
+VIEWS_BAD_DIR = $(BUILD_DIR)/cases/views_shifted
+VIEWS_BAD_CORNERS = slow fast
+VIEW_MODELS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEW_MODELS): $(VIEWS_DIR)/$(DESIGN).lef
+
+$(VIEWS_BAD_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_BAD_CASE)/shift.py
+	@mkdir -p $(VIEWS_BAD_DIR)
+	python3 $(VIEWS_BAD_CASE)/shift.py $* $< $@
+
+views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESIGN)_$(corner).lib)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --layout $(BUILD_DIR) --out $(VIEWS_CHECK_DIR) > $(LOG_DIR)/views_check.log 2>&1 \
+	    || { grep "FAIL" $(LOG_DIR)/views_check.log | head -40; exit 1; }
+	@grep "model at most\|not compared\|tolerance\|views check" $(LOG_DIR)/views_check.log
+	@if $(VIEWS_CHECK) --views $(VIEWS_BAD_DIR) --corners $(VIEWS_BAD_CORNERS) --flat $(VIEWS_CHECK_DIR) \
+	    --out $(VIEWS_CHECK_DIR)/bad_case > $(LOG_DIR)/views_check_bad.log 2>&1; then \
+	    echo "the views check passed $(VIEWS_BAD_CASE), which it must fail"; exit 1; \
+	fi
+	@grep "^FAIL" $(LOG_DIR)/views_check_bad.log
+	@test "$$(grep -c '^FAIL' $(LOG_DIR)/views_check_bad.log)" = 2 \
+	    && test "$$(grep -c '^FAIL \(slow cost_ready setup\|fast pix_data\[0\] hold\):' $(LOG_DIR)/views_check_bad.log)" = 2 \
+	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
+	@echo "$(VIEWS_BAD_CASE) fails as it must"
 
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
@@ -206,12 +251,15 @@ equiv: $(BUILD_DIR)/6_final.v
 	@tail -2 $(LOG_DIR)/equiv.log; cat $(LOG_DIR)/equiv.time
 
 # PICTURES
+# Labels and highlights need the GUI, which runs offscreen. The labelled layout is the README's picture.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+PICTURE_GUI = QT_QPA_PLATFORM=offscreen timeout 900 openroad -gui -no_splash
 
 pictures: $(BUILD_DIR)/3_place.def $(BUILD_DIR)/6_final.def
 	DEF=$< STAGE=place $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
-	DEF=$(BUILD_DIR)/6_final.def STAGE=final $(PICTURE) flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
+	DEF=$(BUILD_DIR)/6_final.def STAGE=final $(PICTURE_GUI) flow/picture.tcl > $(LOG_DIR)/picture_final.log 2>&1 \
 	    || { tail -20 $(LOG_DIR)/picture_final.log; exit 1; }
+	cp $(REPORTS_DIR)/layout_units.png doc/figures/layout_units.png
 
 # TARGETS
 # The default goal builds the GDS and the hand-off views: abstract LEF, Liberty by corner, netlist, SPEF
@@ -225,14 +273,14 @@ route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
 gds: $(BUILD_DIR)/6_final.gds
-views: $(VIEWS_DIR)/$(DESIGN).lef
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_COPIES)
 ci-flow: place check-floorplan check-routed equiv
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions
+    tool-versions views-check
 
 include verify.mk
 include tools/checks.mk
