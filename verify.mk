@@ -47,6 +47,16 @@ signoff: gds scan-check xcheck
 	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
 	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
 
+# RELEASE
+# One run from an empty build folder: the GDS and the views, the views check, the scan shift and reset
+# checks, the two extra power runs, the whole sign-off at the release bars, and the own power scripts.
+release: all views-check scan-check xcheck
+	$(MAKE) signoff-idle signoff-rebuild
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --release $(SIGNOFF_FLAGS)
+	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
+	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
+	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
+
 # Each own power script must fail on its bad input and pass on its good one.
 power-tests:
 	python3 scripts/idle_ratio.py tests/idle/idle_low.tsv tests/idle/busy.tsv
@@ -55,4 +65,4 @@ power-tests:
 
 ci: model power-tests ci-flow early scan-check xcheck signoff-ci
 
-.PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff power-tests ci
+.PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff release power-tests ci
