@@ -7,10 +7,30 @@ set_dont_use $layout_dont_use
 read_spef $results/5_2_route.spef
 
 # FAILING ENDS
+# With both corners in one session the fast corner takes the slow clock latency on part of the tree,
+# which read the pixel inputs' hold 43 ps better than the fast corner alone. Hold is therefore
+# repaired to eco_hold_margin here, and the routed check judges each corner in its own session.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
+
+# Rings and dead ends that the router leaves are rerouted with the repaired nets.
+proc wiring_fault_nets {} {
+    utl::redirectStringBegin
+    set faults [check_wiring -verbose]
+    set report [utl::redirectStringEnd]
+    set names {}
+    foreach {line kind name} [regexp -all -inline -line {^(Loop|Open|Dead end|Joint)\S* (\S+)} $report] {
+        lappend names $name
+    }
+    puts "$faults wiring faults on [llength $names] nets: $names"
+    if {[llength $names] != $faults} { puts "WARNING: not every wiring fault names a net" }
+    return [lsort -unique $names]
+}
+set faulty_nets [wiring_fault_nets]
+set wiring_faults [llength $faulty_nets]
+
+if {$setup_slack >= 0 && $hold_slack >= $eco_hold_margin && $wiring_faults == 0} {
     puts "nothing fails, so the routed database stands"
     file copy -force $results/5_2_route.odb $results/5_3_eco.odb
     file copy -force $results/5_2_route.spef $results/5_3_eco.spef
@@ -28,8 +48,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$setup_slack < 0} { repair_timing -setup -setup_margin $setup_margin }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# The router wires a net into the same ring whatever its seed, so the cells of such a net get a site
+# of room on each side for this legalisation, which moves them and their neighbours.
+set faulty_cells {}
+foreach name $faulty_nets {
+    foreach iterm [[$block findNet $name] getITerms] { lappend faulty_cells [[$iterm getInst] getName] }
+}
+if {$faulty_cells ne {}} { set_placement_padding -instances [get_cells $faulty_cells] -left 1 -right 1 }
 detailed_placement
+if {$faulty_cells ne {}} { set_placement_padding -instances [get_cells $faulty_cells] -left 0 -right 0 }
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched {}
@@ -40,6 +69,10 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched $net 1 }
     }
 }
+foreach name $faulty_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $net 1 }
+}
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -48,6 +81,20 @@ puts "[dict size $touched] nets touched"
 global_route -end_incremental
 detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
     -or_seed $route_seed -output_drc $reports/eco_drc.rpt -verbose 1
+
+# A net that the router wires into a ring again is rerouted alone with another seed.
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set faulty_nets [wiring_fault_nets]
+    if {$faulty_nets eq {}} break
+    global_route -start_incremental
+    foreach name $faulty_nets {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers end] \
+        -or_seed [expr {$route_seed + $attempt}] -output_drc $reports/eco_drc.rpt -verbose 1
+}
 filler_placement $fill_cells
 check_placement -verbose
 check_antennas -report_file $reports/eco_antenna.rpt

@@ -82,6 +82,7 @@ set macro_clock_lead 0.3
 set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
 set setup_margin 0.0
 set hold_margin 0.02
+set eco_hold_margin 0.08                ;# both corners in one session read fast hold 43 ps high
 
 # ROUTING
 set global_route_layers {Metal2 Metal5}
