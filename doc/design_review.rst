@@ -84,7 +84,7 @@ last changed this table; runs/ holds the layout figures.
      - scan shift simulation of chain 7 on the final netlist, shift-mode
        sign-off
      - pass, shift check of chain 7 on the final netlist and shift-mode
-       sign-off slack met at both corners (r08)
+       sign-off slack met at both corners (r10)
    * - R7
      - Shifting 0101 into chain 0 puts a 0 on the second stage of the
        ``rst_n`` synchronizer, which clears every core flop in mid-shift.
@@ -94,7 +94,7 @@ last changed this table; runs/ holds the layout figures.
        the shift mode holds the reset pins inactive.
      - scan shift simulation of every chain, alternating and random
        patterns
-     - pass, shift check of all eight chains on the final netlist (r08)
+     - pass, shift check of all eight chains on the final netlist (r10)
    * - R8
      - BIST started from idle finds the macro and comparator clock gates
        closed, so all 20 macros fail.
@@ -106,7 +106,7 @@ last changed this table; runs/ holds the layout figures.
        ``u_hist[1]``), and on RTL with every macro made to fail
        (``+sram_fault=all``)
      - pass on RTL in all three runs, and on the final netlist in
-       sign-off's gate simulation of the first two (r08)
+       sign-off's gate simulation of the first two (r10)
    * - R9
      - Four 416.64 um macros and their gaps fill the table zone, so the
        channels do not open east. The north channel lies at least 694 um
@@ -118,8 +118,9 @@ last changed this table; runs/ holds the layout figures.
        table-write traffic entering at the west mouths.
      - placed and globally routed layout without overflow, congestion map
        in runs/, cost-port timing at the slow corner
-     - routed with no overflow and no router DRC, cost-port setup
-       +0.444 ns at the slow corner (r08)
+     - routed with no router DRC and one gcell edge one track over its
+       adjusted capacity with free tracks. Sign-off's worst setup, +0.095
+       ns at the slow corner, is the ``cost_ready`` input (r10)
    * - R10
      - A cost pass reads 16 macros a cycle (about 576 pJ), while a rebuild
        writes all 16 a cycle and works the histograms (about 755 pJ), so
@@ -129,8 +130,8 @@ last changed this table; runs/ holds the layout figures.
        workload's own power and density at 1.25 times the larger.
      - ``+test=rebuild_loop`` power and drop run beside the
        ``+test=workload`` one
-     - rebuild 168.8 mW against 147.6 mW for the cost pass, so the
-       rebuild is the peak; drop and density pass at it (r08)
+     - rebuild 169.3 mW against 147.7 mW for the cost pass, so the
+       rebuild is the peak; drop and density pass at it (r10)
    * - R11
      - Each flop grows by 16.33 um2 in the scan swap, 0.53 points per 1,000
        flops, so 16,000 to 26,000 flops start at 70 to 76% instead of 62%.

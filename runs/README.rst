@@ -10,7 +10,7 @@ overflow in tracks. Area is standard-cell area without fill.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of the sign-off run of r08, written by the sign-off command
+``signoff.csv`` holds the main figures of the sign-off run of r10, written by the sign-off command
 itself (``make signoff-record``). The record check of every later sign-off compares its figures
 with that row.
 
@@ -25,3 +25,7 @@ Records
 - ``r07_port_buffers.rst``: a buffer on every port, and the hold miss on a scan input.
 - ``r08_frozen_signoff.rst``: the whole sign-off of the frozen outline, the power runs and the own
   power checks, and the RTL freeze.
+- ``r09_engine_review_layout.rst``: the first layout after the engine review, the scan enable's
+  port buffer, and the routed check's hold and ring failures that stopped its sign-off.
+- ``r10_closure_signoff.rst``: the whole sign-off after the engine review, the views check and the
+  COLUMNS runs of mutant 113.
