@@ -5,15 +5,15 @@ Elko-MIC is handed to the chip as one hard block, ``elko_mic``, placed as a
 macro in IHP SG13G2. It runs on a 1.2 V supply, with three asynchronous
 clocks, three resets, memory BIST through its own TAP and eight scan chains.
 These notes give what the chip team needs to place, feed, clock, test and time
-it. They are a draft. The views and the timing-model figures below come from a
-layout of commit ``ddeb3da``, whose ECO slack and placed congestion map equal
-those of run r08, and they will be taken again from the layout that is handed
+it. Their figures come from run r10, the layout of commit ``d86d43c`` and its
+whole sign-off (runs/r10_closure_signoff.rst), unless a figure names another
+run. The release run will take them again from the layout that is handed
 over.
 
 .. image:: figures/layout_units.png
    :width: 100%
 
-The picture is the routed layout of commit ``ddeb3da`` (``make pictures``),
+The picture is the routed layout of run r10 (``make pictures``),
 with signal and supply wiring hidden. Cells of the engine are drawn in yellow,
 those of the input, window and selector units in cyan, and those of the
 sequencer, BIST, ring and TAP in magenta.
@@ -34,12 +34,12 @@ Views
    * - ``elko_mic.gds``
      - ``make gds``
      - The kit's DRC deck (density rules aside) and LVS, with the SRAM
-       macros as black boxes, in the whole sign-off of r08.
+       macros as black boxes, in the whole sign-off of r10.
    * - ``elko_mic.lef``
      - ``make views``
      - The routed DEF, whose die area and 385 pins it repeats on the same
-       layers and rectangles. This comparison was made once for this draft
-       and is not a project check.
+       layers and rectangles. This comparison was made once, on the layout of
+       commit ``ddeb3da``, and is not a project check.
    * - ``elko_mic_slow.lib``, ``elko_mic_typ.lib``, ``elko_mic_fast.lib``
      - ``make views``
      - Flat timing of the routed netlist with its SPEF, port by port, at each
@@ -47,7 +47,7 @@ Views
    * - ``elko_mic.v``
      - ``make views``
      - The RTL, by the equivalence proof of the final netlist (``make
-       equiv``), and the testbench in gate simulation in the sign-off of r08.
+       equiv``), and the testbench in gate simulation in the sign-off of r10.
        The scan chains are checked by a shift simulation (``make
        scan-check``).
    * - ``elko_mic.spef``
@@ -57,7 +57,7 @@ Views
    * - ``elko_mic_func.sdc``, ``elko_mic_bist.sdc``, ``elko_mic_shift.sdc``
      - ``make views``
      - Sign-off's constraint checks (sdc, constrained, exceptions) on the
-       constraints they are written from, in r08.
+       constraints they are written from, in r10.
 
 Each corner's Liberty is written in a session of its own, from function-mode
 constraints that set no driving cell and no load. The written SDC files name
@@ -172,7 +172,7 @@ block.
      - 2,035.80 to 2,044.98
 
 The current at each tap during a sustained rebuild, the larger of the two
-workloads, is as follows (run r08, tap current report).
+workloads, is as follows (run r10, tap current report).
 
 .. list-table::
    :header-rows: 1
@@ -181,23 +181,23 @@ workloads, is as follows (run r08, tap current report).
      - VDD (mA)
      - VSS (mA)
    * - N1
-     - 27.91
-     - 27.62
+     - 28.01
+     - 27.72
    * - N2
-     - 27.43
-     - 27.55
+     - 27.52
+     - 27.64
    * - N3
-     - 26.60
-     - 26.74
+     - 26.67
+     - 26.81
    * - S1
-     - 29.44
-     - 29.52
+     - 29.48
+     - 29.57
    * - S2
-     - 29.31
-     - 29.26
+     - 29.43
+     - 29.38
    * - sum
-     - 140.69
-     - 140.69
+     - 141.11
+     - 141.12
 
 The block's own static drop, from the landings inward, is the figure the chip
 must add to the drop of its trunks up to the landings. The specification
@@ -212,24 +212,25 @@ allows the block 1.6% (19.2 mV) per rail at a workload's own power.
      - drop VSS
      - run
    * - sustained cost pass
-     - 147.6 mW
+     - 147.7 mW
      - 1.56%
-     - 1.49%
-     - r08, whole sign-off
+     - 1.53%
+     - r10, whole sign-off
    * - sustained rebuild
-     - 168.8 mW
-     - 1.56%
-     - 1.50%
-     - r08, rebuild power run
+     - 169.3 mW
+     - 1.57%
+     - 1.51%
+     - r10, rebuild power run
    * - idle, ``clk`` and ``ring_clk`` running
-     - 2.65 mW
+     - 2.88 mW
      - not run
      - not run
-     - r08, idle power run
+     - r10, idle power run
 
 Power is that of the final netlist with its parasitics, from testbench
-activity. Current density in the block stays within 68.7% of the DC limit at
-1.25 times the rebuild power (r08, limit 70%).
+activity. At 1.25 times the rebuild power, current density exceeds the
+specification's 70% of the DC limit on four Metal1 supply pins of flops, the
+worst at 96.4% beside the S1 landing (r10). This is open in the block.
 
 
 Clocks and resets
@@ -259,8 +260,7 @@ running in idle, and ``jtag_tck`` is normally stopped. Setup uncertainty is
 The port budgets of ``clk`` count from the mean clock arrival at the block's
 registers, so the chip's registers that talk to these ports should be clocked
 at that arrival. The views check times the budgets from one register near the
-mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (layout of commit
-``ddeb3da``).
+mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r10).
 
 .. list-table::
    :header-rows: 1
@@ -269,19 +269,19 @@ mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (layout of commit
      - early arrival (ns)
      - late arrival (ns)
    * - slow
-     - 1.858
-     - 2.054
+     - 1.733
+     - 1.915
    * - typical
-     - 1.213
-     - 1.341
+     - 1.142
+     - 1.262
    * - fast
-     - 0.845
-     - 0.934
+     - 0.706
+     - 0.780
 
 The Liberty views also carry the minimum and maximum clock tree paths of each
 clock pin. A chip register clocked earlier than the mean arrival takes from
-the hold slack of the pixel inputs, which is 48 ps at the fast corner in the
-flat timing of the same views check.
+the hold slack of the pixel inputs, which is short at the fast corner (see
+Timing model).
 
 Each domain has its own active-low reset, asserted asynchronously. ``rst_n``
 and ``ring_rst_n`` are released through two-stage synchronizers on their own
@@ -335,11 +335,15 @@ of which mixes clocks.
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 3,840
-   * - 2 to 5
+     - 3,841
+   * - 2, 3 and 5
      - ``clk``
-     - ``scan_in[2..5]``, ``scan_out[2..5]``
+     - ``scan_in[2,3,5]``, ``scan_out[2,3,5]``
      - 3,836 each
+   * - 4
+     - ``clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 3,837
    * - 6
      - ``ring_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -349,8 +353,8 @@ of which mixes clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - 75
 
-The lengths are those of the layout of commit ``ddeb3da`` (``make``,
-``scan_chains.txt`` in the build folder), 23,246 flops in all. To shift,
+The lengths are those of the layout of run r10 (``make``,
+``scan_chains.txt`` in the build folder), 23,248 flops in all. To shift,
 ``scan_mode`` and ``scan_en`` are held at 1 and the three resets at 1
 (inactive), and all three clocks run at up to 10 MHz. ``scan_mode`` at 1
 passes each reset pin around its synchronizer, and every clock gate is opened
@@ -358,7 +362,7 @@ by ``scan_en``.
 Chain 7 begins with the TAP's falling-edge flops, so ``scan_in[7]`` is taken on
 the falling edge of ``jtag_tck``. In function ``scan_mode`` and ``scan_en``
 must be 0. No test patterns come with the block. The chains were shifted with
-alternating and random patterns in simulation of the final netlist (r08,
+alternating and random patterns in simulation of the final netlist (r10,
 ``make scan-check``).
 
 TAP
@@ -489,9 +493,9 @@ and late.
 
 Each reset must reach the flops it resets within one period of its own clock,
 counted without clock latency, and has no hold check. In the flat timing of
-the views check (layout of commit ``ddeb3da``) this leaves the chip's own
-reset path 6.38 ns of the 7.692 ns for ``rst_n`` at the slow corner, 49.56 ns
-for ``ring_rst_n`` and 98.06 ns for ``jtag_trst_n``.
+the views check (run r10) this leaves the chip's own reset path 6.55 ns of
+the 7.692 ns for ``rst_n`` at the slow corner, 49.58 ns for ``ring_rst_n``
+and 98.33 ns for ``jtag_trst_n``.
 
 
 Timing model
@@ -508,7 +512,7 @@ model reads more than 20 ps better than flat timing, which would hide a miss
 at the chip, or more than 50 ps worse. A kept bad case, two arcs of the model
 moved by 30 ps, makes it fail on exactly those two.
 
-On the layout of commit ``ddeb3da`` the check passes. The table gives, for
+On the layout of run r10 the check passes. The table gives, for
 each corner and check, the largest difference in each direction, model slack
 minus flat slack.
 
@@ -521,25 +525,25 @@ minus flat slack.
      - hold, better (ps)
      - hold, worse (ps)
    * - slow
-     - +3.2 (``ring_in_data[3]``)
-     - -4.9 (``cost_start[4]``)
-     - +3.2 (``ring_out_data[2]``)
-     - -42.4 (``pix_valid``)
+     - +5.4 (``jtag_tms``)
+     - -12.3 (``pix_last``)
+     - +5.4 (``scan_out[7]``)
+     - -33.9 (``jtag_tms``)
    * - typical
-     - +3.2 (``ring_in_data[1]``)
-     - -3.9 (``cost_valid``)
-     - +2.9 (``ring_out_data[0]``)
-     - -26.7 (``pix_valid``)
+     - +4.9 (``jtag_tdi``)
+     - -11.2 (``pix_last``)
+     - +8.2 (``pix_last``)
+     - -22.7 (``jtag_tms``)
    * - fast
-     - +2.7 (``ring_in_data[3]``)
-     - -3.4 (``ring_out_data[3]``)
-     - +2.6 (``ring_out_valid``)
-     - -17.5 (``pix_valid``)
+     - +4.4 (``jtag_tdi``)
+     - -11.1 (``pix_last``)
+     - +8.4 (``pix_last``)
+     - -18.0 (``jtag_tms``)
 
-The hold of ``pix_valid`` reads worse through the model because the model
-comes from the router's timer, which gives an ``sg13g2_a22oi_1`` behind a
-0.2 ns input slew about 32 ps less delay than OpenSTA. The router's flat
-timing of that path agrees with the model within 2 ps at the slow corner.
+The hold of single-bit inputs such as ``jtag_tms``, ``pix_valid`` and
+``ring_in_valid`` reads worse through the model, because the model comes from
+the router's timer, which gives an ``sg13g2_a22oi_1`` behind a 0.2 ns input
+slew about 30 ps less delay than OpenSTA.
 
 The model cannot hold the reset bounds, which ignore clock latency while the
 model's arcs count from the clock pin. Through the model the reset pins read
@@ -550,13 +554,16 @@ allowances under Port timing instead.
 
 The views are written with one SPEF from the kit's nominal extraction rules
 at every corner, while sign-off times the slow corner at maximum RC and the
-fast one at minimum RC. Sign-off's worst slacks on the r08 layout were setup
-+0.341 ns (slow) and hold +0.063 ns (fast, ``pix_data[25]``).
+fast one at minimum RC. With nominal RC the pixel inputs' hold at the fast
+corner reads +0.077 ns flat (``pix_data[122]``). Sign-off's worst slacks on the r10 layout were setup +0.095 ns (slow,
+``cost_ready`` to the FIFO output register) and hold +0.081 ns (fast).
 
 
 Not included and open
 ---------------------
 
+- Current density exceeds 70% of the DC limit on four Metal1 supply pins of
+  flops at 1.25 times the rebuild power (worst 96.4%, run r10).
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.
@@ -566,10 +573,11 @@ Not included and open
   provided.
 - No test patterns are delivered with the scan chains.
 - The crossing of ``jtag_trst_n`` is listed in sign-off with its reason and
-  not verified there.
+  not verified there. The testbench releases TRST at thirteen phases of a
+  running TCK with TMS at 1 and reads IDCODE after each (``+test=reset``).
 - That every macro's BIST comparator flags a fault is shown only by a
   testbench run with a stuck cell in every macro, which runs on the RTL and
   not on the final netlist.
 - The timing model reads the reset bounds too well and the hold of
-  ``pix_valid`` too pessimistically, as described under Timing model, and is
-  written from nominal parasitics.
+  single-bit inputs too pessimistically, as described under Timing model, and
+  is written from nominal parasitics.

@@ -7,3 +7,5 @@ r05,976e7a1,COLUMNS 7,routed (GDS by make gds),+0.431,0,+0.067,0,0,see record
 r06,976e7a1,COLUMNS 7,sign-off of r05,setup met (sign-off),0,-0.0025 (fast corner scan input),0,0,see record
 r07,8d26351,COLUMNS 7,routed (GDS by make gds),+0.181,0,+0.049,0,0,see r05
 r08,83fc845,COLUMNS 7 (RTL frozen at 0e6d89f),whole sign-off of the routed GDS,+0.444 (sign-off +0.341),0,+0.048 (sign-off +0.063),0,0,2609700 (sign-off)
+r09,5f6313d,COLUMNS 7 (RTL ba335fd after the engine review),whole sign-off stopped in DRC; routed check failed,+0.260 (sign-off +0.096),0,-0.023 alone at the fast corner (sign-off +0.068),1 track on 1 gcell edge (free tracks),0 (one Metal1 ring),see record
+r10,d86d43c,COLUMNS 7 (RTL ba335fd),whole sign-off of the routed GDS,+0.260 (sign-off +0.095),0,+0.055 (sign-off +0.081),1 track on 1 gcell edge (free tracks),0,2652685 (sign-off)
