@@ -228,9 +228,9 @@ allows the block 1.6% (19.2 mV) per rail at a workload's own power.
      - r10, idle power run
 
 Power is that of the final netlist with its parasitics, from testbench
-activity. At 1.25 times the rebuild power, current density exceeds the
-specification's 70% of the DC limit on four Metal1 supply pins of flops, the
-worst at 96.4% beside the S1 landing (r10). This is open in the block.
+activity. At 1.25 times the rebuild power, current density stays within the
+specification's 70% of the DC limit, with the worst at 66.9% on a Metal1
+follow-pin rail and 49.9% in the TopVia2 cuts of a landing (r10).
 
 
 Clocks and resets
@@ -562,8 +562,6 @@ corner reads +0.077 ns flat (``pix_data[122]``). Sign-off's worst slacks on the 
 Not included and open
 ---------------------
 
-- Current density exceeds 70% of the DC limit on four Metal1 supply pins of
-  flops at 1.25 times the rebuild power (worst 96.4%, run r10).
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.

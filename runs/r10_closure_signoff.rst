@@ -112,12 +112,55 @@ Four Metal1 segments lie over 70% of the DC limit, each the supply pin of a flop
 rail: 96.4% at ``u_engine.u_column[1].u_unit.u_first.centre_d_q[11]`` (VDD, rebuild), 8 um west
 of the VDD strap of the S1 landing, and 82.7% and 74.3% at the cost pass scaled to the same
 power. In r08 the worst such pin read 68.7%. The pins carry part of the rail current where they
-overlap the rail, and we have not traced why these four rose. The miss is listed in
-``signoff/pending``.
+overlap the rail. The cause was traced after the run (below), and the check was revised.
 
 The idle ratio is 3.3% (2.878 mW of idle standard-cell power against 86.461 mW at the cost pass;
 limit 15%). The ten tap currents add up to the rail current at the rebuild, 141.11 mA on VDD
 and 141.12 mA on VSS, with the south taps carrying the most (S1 29.48 mA on VDD).
+
+Current density, traced after the run
+-------------------------------------
+
+The drop solver writes a current for each resistor of its network, and its network holds the
+cells' pin shapes as well as the grid. Around the worst segment of the rebuild run (unscaled
+amperes from ``ir/VDD.current.csv``):
+
+::
+
+    Metal1,1015.9600,102.0600,Metal1,1016.1800,101.6100,4.948e-08
+    Metal1,1016.2200,102.7220,Metal1,1016.4400,102.0600,2.004e-04
+    Metal1,1016.4400,102.0600,Metal1,1017.0750,102.0600,2.004e-04
+    Metal1,1017.0750,102.0600,Metal1,1017.3350,102.0600,2.057e-05
+
+The first point of the second line lies in the finger of the flop's VDD pin (1016.18 to 1016.44
+um wide, 0.66 um above the rail), and no listed resistor takes the 0.2 mA on from there. It
+leaves through the solver's terminal node of the flop, which joins all the pin's shapes and does
+not appear in the file. The flop's own current is 4.4 uA (5.28 uW in the power report), so 98%
+of the current in that finger is rail current that the solver carries past the flop through its
+terminal node. Across the rebuild run, 174,665 segments in cell pins on VDD carry more than their
+cell's own current. In the layout the finger carries only the flop's current, and the rail
+current runs in the rail and the pin's strip that lies over it, 0.44 um of Metal1.
+
+The check now judges a segment in a standard cell's supply pin that carries more than the cell's
+own current (its power at 1.2 V, scaled like the rest) twice: the own current against the pin's
+shape, and the segment's whole current against the widest supply wiring at either of its ends.
+Where no supply wiring holds an end, the segment is judged on the pin as before. Four new cases
+in ``tests/power`` cover it: rail current within the rail passes, rail current over 70% of the
+rail fails, a cell whose own current overloads its pin fails, and a missing power report is an
+error. On the same r10 reports the revised check passes:
+
+::
+
+    build/signoff/elko_mic VDD: 838094 segments, layout build/signoff/elko_mic/layout/final.def
+    Metal1  949510  0  66.89  0.2943  0.440  0.440 um  (2422.100, 555.660)-(2422.360, 555.660)  FOLLOWPIN 735.620 555.440 3047.740 555.880 (through u_engine.u_count_lines.g_slot\[2\].row_q\[292\]$_DFFE_PN0P_/VDD)
+    build/signoff-rebuild VDD: 838094 segments, layout build/signoff-rebuild/layout/final.def
+    Metal1  904086  0  57.31  0.1490  0.260  0.260 um  (1012.820, 162.875)-(1012.990, 161.877)  rebuffer27307/VDD 1012.730 162.320 1012.990 163.430
+    PASS: current density within 70% of the DC limit
+
+The worst Metal1 figure is now 66.9% on a follow-pin rail at the cost pass scaled to 1.25 times
+the rebuild power, and TopVia2 stays at 49.9%. The rail figures remain the solver's: its
+terminal nodes also join rail nodes a cell apart, and we made no separate extraction of the
+rails alone.
 
 Against r08
 -----------

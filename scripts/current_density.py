@@ -308,6 +308,7 @@ class Layout:
         for words in def_statements(sections.get("PINS", "")):
             self.pin(words)
         self.unknown_masters = set()
+        self.cell_pins = {}       # shape tag of a standard cell's supply pin -> instance
         for words in def_statements(sections.get("COMPONENTS", "")):
             self.component(words)
 
@@ -542,6 +543,8 @@ class Layout:
                     raise CheckError(f"LEF macro {master_name} pin {pin}: only rectangles are supported")
                 local = tuple((rect[index] + master["origin"][index % 2]) * scale for index in range(4))
                 shape = transform(local, orient, x - frame[0], y - frame[1])
+                if master["class"].startswith("CORE"):
+                    self.cell_pins[f"{name}/{pin}"] = name.replace("\\", "")
                 for net in nets:
                     self.holders[net][layer].append(shape + (f"{name}/{pin}",))
 
@@ -692,6 +695,49 @@ def read_power(run):
     return power
 
 
+class CellCurrents:
+    """Each standard cell's own supply current, read from the run's power report when first needed."""
+
+    def __init__(self, run, net):
+        self.power_path = os.path.join(run, "power", "instances.tsv")
+        self.script_path = os.path.join(run, "ir", f"{net}.tcl")
+        self.amperes = None
+
+    def load(self):
+        try:
+            with open(self.script_path) as handle:
+                match = re.search(r'^set ::so::volts "([^"]+)"', handle.read(), re.M)
+        except OSError as error:
+            raise CheckError(f"{self.script_path}: cannot read the supply voltage ({error})")
+        if not match or not float(match.group(1)) > 0:
+            raise CheckError(f"{self.script_path}: no positive ::so::volts")
+        volts = float(match.group(1))
+        self.amperes = {}
+        try:
+            with open(self.power_path) as handle:
+                header = handle.readline().rstrip("\r\n").split("\t")
+                if header[:1] != ["instance"] or header[-1:] != ["total_w"]:
+                    raise CheckError(f"{self.power_path}: unexpected header {header}")
+                for number, line in enumerate(handle, 2):
+                    fields = line.rstrip("\r\n").split("\t")
+                    try:
+                        watts = float(fields[-1])
+                        if len(fields) != len(header) or not watts >= 0:
+                            raise ValueError
+                    except ValueError:
+                        raise CheckError(f"{self.power_path}:{number}: cannot read '{line.strip()}'")
+                    self.amperes[fields[0]] = watts / volts
+        except OSError as error:
+            raise CheckError(f"{self.power_path}: cannot read the cells' power ({error})")
+
+    def of(self, instance):
+        if self.amperes is None:
+            self.load()
+        if instance not in self.amperes:
+            raise CheckError(f"{self.power_path}: no power for {instance}")
+        return self.amperes[instance]
+
+
 def rails(run):
     folder = os.path.join(run, "ir")
     if not os.path.isdir(folder):
@@ -702,7 +748,20 @@ def rails(run):
     return nets
 
 
-def check_rail(path, layout, net, tech, scale):
+def rail_under(index, layout, start, end):
+    # The widest supply wiring, not a cell's own pin, at either end of a segment.
+    best = None
+    for point in (start, end):
+        for rect in index.at(*point):
+            if rect[4] in layout.cell_pins or not contains(rect, *point):
+                continue
+            width = min(rect[2] - rect[0], rect[3] - rect[1])
+            if best is None or width > best[0]:
+                best = (width, rect)
+    return best
+
+
+def check_rail(path, layout, net, tech, scale, cells):
     sites, index = layout.prepare(net)
     dbu = layout.dbu
     worst = {}
@@ -711,6 +770,7 @@ def check_rail(path, layout, net, tech, scale):
     unresolved = []
     rows = 0
     balance = {}
+    bridged = []
 
     def keep(layer, share, record):
         counts[layer] += 1
@@ -763,6 +823,24 @@ def check_rail(path, layout, net, tech, scale):
                                       f"({fields[1]}, {fields[2]}) to ({fields[4]}, {fields[5]})")
                     continue
                 capacity = limit(first) * best[0] / dbu
+                instance = layout.cell_pins.get(best[1][4])
+                if instance is not None:
+                    # The solver joins all shapes of a cell's supply pin at one terminal node, so rail
+                    # current can pass through a pin finger in its network. The finger itself carries
+                    # only the cell's own current; the rest runs in the rail that the pin overlaps,
+                    # which is judged with the segment's whole current.
+                    own = cells.of(instance) * 1e3 * scale
+                    rail = rail_under(index[first], layout, start, end) if milliamps > own else None
+                    if rail is not None:
+                        bridged.append(milliamps)
+                        keep(first, own / capacity, (own, capacity, f"{best[0] / dbu:.3f} um",
+                                                     segment_text(start, end, dbu),
+                                                     shape_text(best[1], dbu) + " (own current)"))
+                        rail_capacity = limit(first) * rail[0] / dbu
+                        keep(first, milliamps / rail_capacity,
+                             (milliamps, rail_capacity, f"{rail[0] / dbu:.3f} um", segment_text(start, end, dbu),
+                              shape_text(rail[1], dbu) + f" (through {best[1][4]})"))
+                        continue
                 keep(first, milliamps / capacity, (milliamps, capacity, f"{best[0] / dbu:.3f} um",
                                                    segment_text(start, end, dbu), shape_text(best[1], dbu)))
                 continue
@@ -810,7 +888,7 @@ def check_rail(path, layout, net, tech, scale):
                                                   f"({(box[0] + box[2]) / 2 / dbu:.3f}, "
                                                   f"{(box[1] + box[3]) / 2 / dbu:.3f})",
                                                   " ".join(site["names"])))
-    return rows, worst, counts, over, unresolved, unlisted
+    return rows, worst, counts, over, unresolved, unlisted, bridged
 
 
 def segment_text(start, end, dbu):
@@ -869,7 +947,8 @@ def main():
             layout = layouts[key]
             for net in nets:
                 current_path = os.path.join(run, "ir", f"{net}.current.csv")
-                rows, worst, counts, over, unresolved, unlisted = check_rail(current_path, layout, net, tech, scale)
+                rows, worst, counts, over, unresolved, unlisted, bridged = check_rail(
+                    current_path, layout, net, tech, scale, CellCurrents(run, net))
                 print()
                 print(f"{run} {net}: {rows} segments, layout {path}")
                 print(f"{'layer':10} {'items':>8} {'over':>6} {'worst_%':>8} {'current_mA':>11} {'limit_mA':>9} "
@@ -881,6 +960,9 @@ def main():
                     print(f"{layer:10} {counts[layer]:8d} {over[layer]:6d} {share * 100:8.2f} {milliamps:11.4f} "
                           f"{capacity:9.3f} {size:>11}  {where}  {shape}")
                     failed |= share > DENSITY_LIMIT
+                if bridged:
+                    print(f"{len(bridged)} segments in standard cells' pins carry more than their cell's own "
+                          f"current (up to {max(bridged):.4f} mA, scaled) and are judged on the rail as well")
                 print("current into nodes from unlisted connections, unscaled: " + ", ".join(
                     f"{layer} {unlisted[layer]:.1f} mA" for layer in tech.stack if unlisted.get(layer, 0) >= 0.05))
                 for message in unresolved[:10]:

@@ -20,4 +20,19 @@ MACRO tiny_block
   END
 END tiny_block
 
+MACRO tiny_cell
+  CLASS CORE ;
+  ORIGIN 0 0 ;
+  SIZE 2.4 BY 3.78 ;
+  PIN VDD!
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER Metal1 ;
+        RECT 0 3.56 2.4 4 ;
+        RECT 1 2.235 1.26 4 ;
+    END
+  END VDD!
+END tiny_cell
+
 END LIBRARY

@@ -8,8 +8,9 @@ VIAS 2 ;
     - via5_6_8000_2000_1_9_840_840 + VIARULE viagen56 + CUTSIZE 420 420  + LAYERS Metal5 TopVia1 TopMetal1  + CUTSPACING 420 420  + ENCLOSURE 100 790 430 420  + ROWCOL 1 9  ;
     - via6_7_8000_4000_2_4_1960_1960 + VIARULE viagen67 + CUTSIZE 900 900  + LAYERS TopMetal1 TopVia2 TopMetal2  + CUTSPACING 1060 1060  + ENCLOSURE 610 500 500 570  + ROWCOL 2 4  ;
 END VIAS
-COMPONENTS 1 ;
+COMPONENTS 2 ;
     - u_block tiny_block + FIXED ( 140000 30000 ) FS ;
+    - u_cell tiny_cell + PLACED ( 120000 20000 ) FS ;
 END COMPONENTS
 PINS 1 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER

@@ -39,6 +39,10 @@ expect 2 density_no_shape density "$here/unheld"
 expect 2 density_no_via density "$here/no_via"
 expect 0 density_light_alone density "$here/light"
 expect 1 density_light_at_larger_power density "$here/good" "$here/light"
+expect 0 density_cell_bridge density "$here/cell_bridge"
+expect 1 density_cell_bridge_rail_over density "$here/cell_bridge_over"
+expect 1 density_cell_own_over density "$here/cell_own_over"
+expect 2 density_cell_no_power density "$here/cell_no_power"
 
 # TAP CURRENTS
 expect 0 taps_good taps good
