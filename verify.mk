@@ -48,9 +48,10 @@ signoff: gds scan-check xcheck
 	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
 
 # RELEASE
-# One run from an empty build folder: the GDS and the views, the views check, the scan shift and reset
-# checks, the two extra power runs, the whole sign-off at the release bars, and the own power scripts.
-release: all views-check scan-check xcheck
+# One run from an empty build folder: the GDS and the views, the flow's own checks and the equivalence
+# proof, the views check, the scan shift and reset checks, the own power scripts' cases, the two extra
+# power runs, the whole sign-off at the release bars, and the own power scripts on the release layout.
+release: all ci-flow views-check scan-check xcheck power-tests
 	$(MAKE) signoff-idle signoff-rebuild
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --release $(SIGNOFF_FLAGS)
 	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
