@@ -158,15 +158,15 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_SDC = $(CONSTRAINTS_DIR)/$(DESIGN)_views.sdc
 VIEW_COPIES = $(foreach suffix,v spef gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
-VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2)
+VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2) VIEWS_SPEF=$(3)
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
 	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR)) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR),$(BUILD_DIR)/6_final.spef) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(MODES); do \
-	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR)) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR),) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	@cat $(foreach name,$(CORNERS) $(MODES),$(LOG_DIR)/views_$(name).time)
@@ -206,6 +206,39 @@ views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESI
 	    && test "$$(grep -c '^FAIL \(slow cost_ready setup\|fast pix_data\[0\] hold\):' $(LOG_DIR)/views_check_bad.log)" = 2 \
 	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
 	@echo "$(VIEWS_BAD_CASE) fails as it must"
+
+# TIMING MODEL AT THE KIT'S VIA RESISTANCE
+# A measurement beside the hand-off views. The layout is extracted again with the technology LEF's via
+# resistances, which sign-off uses, and each corner scales that extraction by the capacitance and
+# resistance totals of the kit's maximum and minimum rule sets over its nominal set (measured on the r10
+# layout by make rc-spread) through the SPEF's units. Models are written from it and checked as above.
+KIT_VIEWS_DIR = $(BUILD_DIR)/views_kit
+KIT_VIEW_SPEFS = $(foreach corner,$(CORNERS),$(KIT_VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+KIT_RC_slow = 1.114 1.110
+KIT_RC_typ = 1 1
+KIT_RC_fast = 0.881 0.890
+
+$(KIT_VIEWS_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
+	@mkdir -p $(KIT_VIEWS_DIR)
+	VIEWS_DIR=$(KIT_VIEWS_DIR) $(call RUN,views_kit_extract) $(LAYOUT) flow/extract.tcl > $(LOG_DIR)/views_kit_extract.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_kit_extract.log; exit 1; }
+	@grep "via resistance" $(LOG_DIR)/views_kit_extract.log
+
+$(KIT_VIEW_SPEFS): $(KIT_VIEWS_DIR)/$(DESIGN)_%.spef: $(KIT_VIEWS_DIR)/$(DESIGN).spef
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(KIT_RC_$*)) PF/' -e 's/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(KIT_RC_$*)) OHM/' $< > $@.part
+	@grep -qx '\*C_UNIT $(word 1,$(KIT_RC_$*)) PF' $@.part && grep -qx '\*R_UNIT $(word 2,$(KIT_RC_$*)) OHM' $@.part \
+	    || { echo "$@: the SPEF units were not set"; exit 1; }
+	mv $@.part $@
+
+views-kit-check: $(KIT_VIEW_SPEFS)
+	@for corner in $(CORNERS); do \
+	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(KIT_VIEWS_DIR),$(KIT_VIEWS_DIR)/$(DESIGN)_$$corner.spef) $(call RUN,views_kit_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_kit_$$corner.log 2>&1 \
+	        || { tail -20 $(LOG_DIR)/views_kit_$$corner.log; exit 1; }; \
+	done
+	$(VIEWS_CHECK) --views $(KIT_VIEWS_DIR) --layout $(BUILD_DIR) --spef '{views}/{design}_{corner}.spef' \
+	    --out $(REPORTS_DIR)/views_kit_check > $(LOG_DIR)/views_kit_check.log 2>&1 \
+	    || { grep "model at most\|FAIL" $(LOG_DIR)/views_kit_check.log; exit 1; }
+	@grep "model at most\|tolerance\|views check" $(LOG_DIR)/views_kit_check.log
 
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
@@ -280,7 +313,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions views-check
+    tool-versions views-check views-kit-check
 
 include verify.mk
 include tools/checks.mk

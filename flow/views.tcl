@@ -15,7 +15,7 @@ if {[info exists env(MODE)]} {
     # TIMING MODEL
     read_sdc $env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $results/6_final.spef
+    read_spef $env(VIEWS_SPEF)
     write_timing_model -library_name $env(DESIGN)_$corners -cell_name $env(DESIGN) $views/$env(DESIGN)_$corners.lib
 
     # ABSTRACT

@@ -262,6 +262,8 @@ def main():
     parser = argparse.ArgumentParser(description="Port slack through the timing model against flat timing.")
     parser.add_argument("--views", required=True, help="folder with DESIGN_CORNER.lib")
     parser.add_argument("--layout", help="folder with 6_final.v and 6_final.spef")
+    parser.add_argument("--spef", help="SPEF of the flat timing, with {views}, {design} and {corner} filled in "
+                        "(default: the layout's 6_final.spef)")
     parser.add_argument("--flat", help="folder of an earlier run whose flat reports are reused")
     parser.add_argument("--sdc", default="constraints/elko_mic_func.sdc")
     parser.add_argument("--out", required=True)
@@ -289,10 +291,14 @@ def main():
 
             # FLAT
             if not args.flat:
+                spef = os.path.join(args.layout, "6_final.spef") if args.spef is None else \
+                    args.spef.format(views=args.views, design=args.design, corner=corner)
+                if not os.path.exists(spef):
+                    raise CheckError(f"{spef} is missing")
                 seconds = run_sta(FLAT_TCL, args.out, f"flat_{corner}", {
                     **libraries, "OUT": args.out, "SDC": args.sdc,
                     "NETLIST": os.path.join(args.layout, "6_final.v"),
-                    "SPEF": os.path.join(args.layout, "6_final.spef")})
+                    "SPEF": spef})
                 print(f"{corner}: flat timing {seconds:.0f} s")
 
             # MODEL IN A WRAPPER
