@@ -207,6 +207,16 @@ views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESI
 	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
 	@echo "$(VIEWS_BAD_CASE) fails as it must"
 
+# RC SPREAD
+# A measurement for the integration notes, not a check: slack of the routed layout with the kit's minimum,
+# nominal and maximum RC rules against the flow's nominal SPEF. It reads the layout and builds nothing.
+RC_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RC_SPREAD_DIR ?= $(REPORTS_DIR)/rc_spread
+
+rc-spread:
+	python3 scripts/rc_spread.py --layout-command "$(LAYOUT)" --layout $(BUILD_DIR) --rules $(RC_RULES_DIR) \
+	    --out $(RC_SPREAD_DIR)
+
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
 # netlist with its own settings, and checked against the flow's own.
@@ -280,7 +290,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions views-check
+    tool-versions views-check rc-spread
 
 include verify.mk
 include tools/checks.mk
