@@ -559,6 +559,80 @@ corner reads +0.077 ns flat (``pix_data[122]``). Sign-off's worst slacks on the 
 ``cost_ready`` to the FIFO output register) and hold +0.081 ns (fast).
 
 
+Interconnect corners
+--------------------
+
+The views and the flow's own timing take one SPEF from the nominal rules that
+the flow extracts with. To see how far the kit's interconnect corners move the
+block, we timed the routed layout of run r10 again with the router's timer,
+in every mode, on that SPEF scaled to maximum and minimum RC (``make
+rc-spread``). The factors are the ratio of the kit's maximum and minimum rule
+sets to its nominal set over the whole layout: capacitance 1.114 and
+resistance 1.110 at maximum, 0.881 and 0.890 at minimum. Function and BIST
+modes read the same slack, and shift mode differs only in its setup slack,
+which stays above 42 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - RC
+     - setup (ns)
+     - change (ps)
+     - hold (ns)
+     - change (ps)
+   * - slow
+     - nominal
+     - +0.260
+     -
+     - +0.382
+     -
+   * - slow
+     - maximum
+     - +0.159
+     - -102
+     - +0.383
+     - +2
+   * - slow
+     - minimum
+     - +0.365
+     - +105
+     - +0.350
+     - -31
+   * - fast
+     - nominal
+     - +2.272
+     -
+     - +0.055
+     -
+   * - fast
+     - minimum
+     - +2.324
+     - +52
+     - +0.064
+     - +8
+   * - fast
+     - maximum
+     - +2.215
+     - -58
+     - +0.045
+     - -10
+
+Maximum RC takes about 0.1 ns of setup slack at the slow corner, still on the
+path from ``cost_ready`` to ``u_cost_out.out_q[70]``. Minimum RC gives the fast
+corner 8 ps more hold slack, and the worst hold path, from ``cost_ready`` to
+``u_cost_out.credit_q``, keeps at least +0.045 ns at either RC corner. The
+chip therefore has no margin to take from the block at either end of the
+interconnect spread, and must meet the port budgets as stated, with sign-off's
+lower setup figure (+0.095 ns) as the one that binds.
+
+The kit's nominal magic rules do not agree with the flow's nominal rules. On
+this layout they give 2.7 times the net capacitance (4,120 pF against 1,522
+pF, about 0.45 against 0.17 fF per um of routed signal wire) at a resistance
+within 1%, and with them the slow corner misses setup by 5.6 ns, so their
+sets serve here only for their spread about their own nominal.
+
+
 Not included and open
 ---------------------
 
