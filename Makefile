@@ -207,6 +207,16 @@ views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESI
 	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
 	@echo "$(VIEWS_BAD_CASE) fails as it must"
 
+# RC SPREAD
+# A measurement for the integration notes, not a check: slack of the routed layout with the kit's minimum,
+# nominal and maximum RC rules against the flow's nominal SPEF. It reads the layout and builds nothing.
+RC_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+RC_SPREAD_DIR ?= $(REPORTS_DIR)/rc_spread
+
+rc-spread:
+	python3 scripts/rc_spread.py --layout-command "$(LAYOUT)" --layout $(BUILD_DIR) --rules $(RC_RULES_DIR) \
+	    --out $(RC_SPREAD_DIR)
+
 # TIMING MODEL AT THE KIT'S VIA RESISTANCE
 # A measurement beside the hand-off views. The layout is extracted again with the technology LEF's via
 # resistances, which sign-off uses, and each corner scales that extraction by the capacitance and
@@ -313,7 +323,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions views-check views-kit-check
+    tool-versions views-check views-kit-check rc-spread
 
 include verify.mk
 include tools/checks.mk
