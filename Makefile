@@ -250,6 +250,16 @@ views-kit-check: $(KIT_VIEW_SPEFS)
 	    || { grep "model at most\|FAIL" $(LOG_DIR)/views_kit_check.log; exit 1; }
 	@grep "model at most\|tolerance\|views check" $(LOG_DIR)/views_kit_check.log
 
+# The hand-off models against the same flat timing. Where they read better than it, the chip would see
+# slack that the block does not have at the kit's via resistance. A measurement: the misses are printed,
+# and only a run that gives no figures fails.
+views-kit-compare: views
+	@test -f $(REPORTS_DIR)/views_kit_check/flat_slow_ports.txt || { echo "run make views-kit-check first"; exit 1; }
+	-$(VIEWS_CHECK) --views $(VIEWS_DIR) --flat $(REPORTS_DIR)/views_kit_check --out $(REPORTS_DIR)/views_kit_compare \
+	    > $(LOG_DIR)/views_kit_compare.log 2>&1
+	@grep "model at most\|^FAIL\|views check" $(LOG_DIR)/views_kit_compare.log
+	@test "$$(grep -c 'model at most' $(LOG_DIR)/views_kit_compare.log)" = 6
+
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
 # netlist with its own settings, and checked against the flow's own.
@@ -323,7 +333,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions views-check views-kit-check rc-spread
+    tool-versions views-check views-kit-check views-kit-compare rc-spread
 
 include verify.mk
 include tools/checks.mk
