@@ -77,7 +77,7 @@ $(STAMP_DIR)/final_timing: $(BUILD_DIR)/6_final.odb FORCE
 $(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def FORCE
 	$(call stamp,$< flow/gds.py $(CELL_GDS) $(MACRO_GDS),klayout $(GDS_ALLOW_EMPTY))
 $(STAMP_DIR)/views: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES),$(LAYOUT) $(CORNERS) $(MODES))
+	$(call stamp,$< flow/views.tcl flow/extract.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES) $(TECH_LEF),$(LAYOUT) $(CORNERS) $(MODES) $(foreach corner,$(CORNERS),$(VIEWS_RC_$(corner))))
 
 FORCE:
 
@@ -157,12 +157,33 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 # together the fast model took the slow corner's minimum periods. Each mode's constraints are written alike.
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_SDC = $(CONSTRAINTS_DIR)/$(DESIGN)_views.sdc
-VIEW_COPIES = $(foreach suffix,v spef gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
+VIEW_COPIES = $(foreach suffix,v gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
+VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2) VIEWS_SPEF=$(3)
 
-$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views
+# The views' parasitics are extracted again with the technology LEF's via resistances, which sign-off
+# uses, in place of the platform's. Each corner scales that extraction by the capacitance and resistance
+# totals of the kit's maximum and minimum rule sets over its nominal set, measured on the r10 layout by
+# make rc-spread, through the SPEF's units.
+VIEWS_RC_slow = 1.114 1.110
+VIEWS_RC_typ = 1 1
+VIEWS_RC_fast = 0.881 0.890
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(STAMP_DIR)/views
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) $(call RUN,views_extract) $(LAYOUT) flow/extract.tcl > $(LOG_DIR)/views_extract.log 2>&1 \
+	    || { tail -20 $(LOG_DIR)/views_extract.log; exit 1; }
+	@grep "via resistance" $(LOG_DIR)/views_extract.log
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN).spef
+	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(VIEWS_RC_$*)) PF/' -e 's/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(VIEWS_RC_$*)) OHM/' $< > $@.part
+	@grep -qx '\*C_UNIT $(word 1,$(VIEWS_RC_$*)) PF' $@.part && grep -qx '\*R_UNIT $(word 2,$(VIEWS_RC_$*)) OHM' $@.part \
+	    || { echo "$@: the SPEF units were not set"; exit 1; }
+	mv $@.part $@
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views $(VIEW_SPEFS)
 	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR),$(BUILD_DIR)/6_final.spef) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(VIEWS_DIR),$(VIEWS_DIR)/$(DESIGN)_$$corner.spef) $(call RUN,views_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(MODES); do \
@@ -185,6 +206,8 @@ VIEWS_CHECK_DIR = $(REPORTS_DIR)/views_check
 VIEWS_BAD_CASE = tests/cases/views_shifted
 VIEWS_BAD_DIR = $(BUILD_DIR)/cases/views_shifted
 VIEWS_BAD_CORNERS = slow fast
+empty :=
+space := $(empty) $(empty)
 VIEW_MODELS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
 $(VIEW_MODELS): $(VIEWS_DIR)/$(DESIGN).lef
@@ -194,18 +217,24 @@ $(VIEWS_BAD_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_BAD_CASE)
 	python3 $(VIEWS_BAD_CASE)/shift.py $* $< $@
 
 views-check: views $(foreach corner,$(VIEWS_BAD_CORNERS),$(VIEWS_BAD_DIR)/$(DESIGN)_$(corner).lib)
-	$(VIEWS_CHECK) --views $(VIEWS_DIR) --layout $(BUILD_DIR) --out $(VIEWS_CHECK_DIR) > $(LOG_DIR)/views_check.log 2>&1 \
-	    || { grep "FAIL" $(LOG_DIR)/views_check.log | head -40; exit 1; }
-	@grep "model at most\|not compared\|tolerance\|views check" $(LOG_DIR)/views_check.log
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --layout $(BUILD_DIR) --spef '{views}/{design}_{corner}.spef' --out $(VIEWS_CHECK_DIR) \
+	    > $(LOG_DIR)/views_check.log 2>&1; echo $$? > $(VIEWS_CHECK_DIR)/status
+	@grep "model at most\|not compared\|tolerance\|views check\|^FAIL" $(LOG_DIR)/views_check.log
+	@grep -q "^views check \(passed\|FAILED\)" $(LOG_DIR)/views_check.log \
+	    || { tail -5 $(LOG_DIR)/views_check.log; echo "the views check gave no verdict"; exit 1; }
 	@if $(VIEWS_CHECK) --views $(VIEWS_BAD_DIR) --corners $(VIEWS_BAD_CORNERS) --flat $(VIEWS_CHECK_DIR) \
 	    --out $(VIEWS_CHECK_DIR)/bad_case > $(LOG_DIR)/views_check_bad.log 2>&1; then \
 	    echo "the views check passed $(VIEWS_BAD_CASE), which it must fail"; exit 1; \
 	fi
 	@grep "^FAIL" $(LOG_DIR)/views_check_bad.log
-	@test "$$(grep -c '^FAIL' $(LOG_DIR)/views_check_bad.log)" = 2 \
-	    && test "$$(grep -c '^FAIL \(slow cost_ready setup\|fast pix_data\[0\] hold\):' $(LOG_DIR)/views_check_bad.log)" = 2 \
-	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs alone"; exit 1; }
+	@{ grep "^FAIL \($(subst $(space),\|,$(VIEWS_BAD_CORNERS))\) " $(LOG_DIR)/views_check.log | cut -d: -f1; \
+	    echo "FAIL slow cost_ready setup"; echo "FAIL fast pix_data[0] hold"; } | sort > $(VIEWS_CHECK_DIR)/bad_expected.txt
+	@grep "^FAIL" $(LOG_DIR)/views_check_bad.log | cut -d: -f1 | sort > $(VIEWS_CHECK_DIR)/bad_found.txt
+	@cmp -s $(VIEWS_CHECK_DIR)/bad_expected.txt $(VIEWS_CHECK_DIR)/bad_found.txt \
+	    || { echo "$(VIEWS_BAD_CASE) fails, but not on the two moved arcs beside the layout's own misses"; exit 1; }
 	@echo "$(VIEWS_BAD_CASE) fails as it must"
+	@exit $$(cat $(VIEWS_CHECK_DIR)/status)
 
 # RC SPREAD
 # A measurement for the integration notes, not a check: slack of the routed layout with the kit's minimum,
@@ -216,49 +245,6 @@ RC_SPREAD_DIR ?= $(REPORTS_DIR)/rc_spread
 rc-spread:
 	python3 scripts/rc_spread.py --layout-command "$(LAYOUT)" --layout $(BUILD_DIR) --rules $(RC_RULES_DIR) \
 	    --out $(RC_SPREAD_DIR)
-
-# TIMING MODEL AT THE KIT'S VIA RESISTANCE
-# A measurement beside the hand-off views. The layout is extracted again with the technology LEF's via
-# resistances, which sign-off uses, and each corner scales that extraction by the capacitance and
-# resistance totals of the kit's maximum and minimum rule sets over its nominal set (measured on the r10
-# layout by make rc-spread) through the SPEF's units. Models are written from it and checked as above.
-KIT_VIEWS_DIR = $(BUILD_DIR)/views_kit
-KIT_VIEW_SPEFS = $(foreach corner,$(CORNERS),$(KIT_VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-KIT_RC_slow = 1.114 1.110
-KIT_RC_typ = 1 1
-KIT_RC_fast = 0.881 0.890
-
-$(KIT_VIEWS_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.odb flow/extract.tcl
-	@mkdir -p $(KIT_VIEWS_DIR)
-	VIEWS_DIR=$(KIT_VIEWS_DIR) $(call RUN,views_kit_extract) $(LAYOUT) flow/extract.tcl > $(LOG_DIR)/views_kit_extract.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_kit_extract.log; exit 1; }
-	@grep "via resistance" $(LOG_DIR)/views_kit_extract.log
-
-$(KIT_VIEW_SPEFS): $(KIT_VIEWS_DIR)/$(DESIGN)_%.spef: $(KIT_VIEWS_DIR)/$(DESIGN).spef
-	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(KIT_RC_$*)) PF/' -e 's/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(KIT_RC_$*)) OHM/' $< > $@.part
-	@grep -qx '\*C_UNIT $(word 1,$(KIT_RC_$*)) PF' $@.part && grep -qx '\*R_UNIT $(word 2,$(KIT_RC_$*)) OHM' $@.part \
-	    || { echo "$@: the SPEF units were not set"; exit 1; }
-	mv $@.part $@
-
-views-kit-check: $(KIT_VIEW_SPEFS)
-	@for corner in $(CORNERS); do \
-	    CORNER=$$corner $(call VIEWS,$(VIEWS_SDC),$(KIT_VIEWS_DIR),$(KIT_VIEWS_DIR)/$(DESIGN)_$$corner.spef) $(call RUN,views_kit_$$corner) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_kit_$$corner.log 2>&1 \
-	        || { tail -20 $(LOG_DIR)/views_kit_$$corner.log; exit 1; }; \
-	done
-	$(VIEWS_CHECK) --views $(KIT_VIEWS_DIR) --layout $(BUILD_DIR) --spef '{views}/{design}_{corner}.spef' \
-	    --out $(REPORTS_DIR)/views_kit_check > $(LOG_DIR)/views_kit_check.log 2>&1 \
-	    || { grep "model at most\|FAIL" $(LOG_DIR)/views_kit_check.log; exit 1; }
-	@grep "model at most\|tolerance\|views check" $(LOG_DIR)/views_kit_check.log
-
-# The hand-off models against the same flat timing. Where they read better than it, the chip would see
-# slack that the block does not have at the kit's via resistance. A measurement: the misses are printed,
-# and only a run that gives no figures fails.
-views-kit-compare: views
-	@test -f $(REPORTS_DIR)/views_kit_check/flat_slow_ports.txt || { echo "run make views-kit-check first"; exit 1; }
-	-$(VIEWS_CHECK) --views $(VIEWS_DIR) --flat $(REPORTS_DIR)/views_kit_check --out $(REPORTS_DIR)/views_kit_compare \
-	    > $(LOG_DIR)/views_kit_compare.log 2>&1
-	@grep "model at most\|^FAIL\|views check" $(LOG_DIR)/views_kit_compare.log
-	@test "$$(grep -c 'model at most' $(LOG_DIR)/views_kit_compare.log)" = 6
 
 # CHECKS
 # The check must fail on the kept bad floorplan, or it checks nothing. That case is laid out from the same
@@ -326,14 +312,14 @@ route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(FINAL_FILES) $(REPORTS_DIR)/timing_final.txt
 gds: $(BUILD_DIR)/6_final.gds
-views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_COPIES)
+views: $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_COPIES) $(VIEWS_DIR)/$(DESIGN).spef $(VIEW_SPEFS)
 ci-flow: place check-floorplan check-routed equiv
 
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 .PHONY: all synth floorplan place cts route eco final gds views ci-flow check-floorplan check-routed equiv pictures \
-    tool-versions views-check views-kit-check views-kit-compare rc-spread
+    tool-versions views-check rc-spread
 
 include verify.mk
 include tools/checks.mk

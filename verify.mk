@@ -49,14 +49,22 @@ signoff: gds scan-check xcheck
 
 # RELEASE
 # One run from an empty build folder: the GDS and the views, the flow's own checks and the equivalence
-# proof, the views check, the scan shift and reset checks, the own power scripts' cases, the two extra
+# proof, the scan shift and reset checks, the own power scripts' cases, the views check, the two extra
 # power runs, the whole sign-off at the release bars, and the own power scripts on the release layout.
-release: all ci-flow views-check scan-check xcheck power-tests
+# A miss of the views check is listed at the end instead of stopping the run, so that sign-off still
+# judges the release.
+RELEASE_MISSES = build/release_misses.txt
+
+release: all ci-flow scan-check xcheck power-tests
+	@rm -f $(RELEASE_MISSES)
+	$(MAKE) views-check || echo "views-check" >> $(RELEASE_MISSES)
 	$(MAKE) signoff-idle signoff-rebuild
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --release $(SIGNOFF_FLAGS)
 	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
 	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
 	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
+	@if [ -s $(RELEASE_MISSES) ]; then echo "release: these own checks failed: $$(cat $(RELEASE_MISSES))"; exit 1; fi
+	@echo "release: every step passed"
 
 # Each own power script must fail on its bad input and pass on its good one.
 power-tests:
