@@ -41,6 +41,13 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Later timing repair moved port buffers up to 600 um towards their loads, which left long port nets that
+# the chip drives and that the timing model lumps into the pin capacitance. They are fixed at their pins.
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getName] in $clock_ports || [[$port getNet] getSigType] ne "SIGNAL"} { continue }
+    foreach pin [[$port getNet] getITerms] { [$pin getInst] setPlacementStatus FIRM }
+}
+
 estimate_parasitics -placement
 report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators
