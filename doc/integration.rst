@@ -5,15 +5,13 @@ Elko-MIC is handed to the chip as one hard block, ``elko_mic``, placed as a
 macro in IHP SG13G2. It runs on a 1.2 V supply, with three asynchronous
 clocks, three resets, memory BIST through its own TAP and eight scan chains.
 These notes give what the chip team needs to place, feed, clock, test and time
-it. Their figures come from run r10, the layout of commit ``d86d43c`` and its
-whole sign-off (runs/r10_closure_signoff.rst), unless a figure names another
-run. The release run will take them again from the layout that is handed
-over.
+it. Their figures come from run r11, the release run of release 1.0 (commit
+``7c920d4``, runs/r11_release.rst), unless a figure names another run.
 
 .. image:: figures/layout_units.png
    :width: 100%
 
-The picture is the routed layout of run r10 (``make pictures``),
+The picture is the routed layout of run r11 (``make pictures``),
 with signal and supply wiring hidden. Cells of the engine are drawn in yellow,
 those of the input, window and selector units in cyan, and those of the
 sequencer, BIST, ring and TAP in magenta.
@@ -34,7 +32,7 @@ Views
    * - ``elko_mic.gds``
      - ``make gds``
      - The kit's DRC deck (density rules aside) and LVS, with the SRAM
-       macros as black boxes, in the whole sign-off of r10.
+       macros as black boxes, in the whole sign-off of r11.
    * - ``elko_mic.lef``
      - ``make views``
      - The routed DEF, whose die area and 385 pins it repeats on the same
@@ -42,25 +40,29 @@ Views
        commit ``ddeb3da``, and is not a project check.
    * - ``elko_mic_slow.lib``, ``elko_mic_typ.lib``, ``elko_mic_fast.lib``
      - ``make views``
-     - Flat timing of the routed netlist with its SPEF, port by port, at each
-       corner (``make views-check``, see Timing model).
+     - Flat timing of the routed netlist with the same corner's SPEF, port
+       by port, at each corner (``make views-check``, see Timing model).
    * - ``elko_mic.v``
      - ``make views``
      - The RTL, by the equivalence proof of the final netlist (``make
-       equiv``), and the testbench in gate simulation in the sign-off of r10.
+       equiv``), and the testbench in gate simulation in the sign-off of r11.
        The scan chains are checked by a shift simulation (``make
        scan-check``).
-   * - ``elko_mic.spef``
+   * - ``elko_mic.spef``, ``elko_mic_slow.spef``, ``elko_mic_typ.spef``,
+       ``elko_mic_fast.spef``
      - ``make views``
-     - Nothing beyond the router's own extraction with the kit's nominal
-       rules. Sign-off extracts its own parasitics at maximum and minimum RC.
+     - Nothing beyond the router's extraction with the kit's nominal rules
+       and the technology LEF's via resistances (see Interconnect corners).
+       The corner files scale it by the kit's RC spread through their units.
+       Sign-off extracts its own parasitics.
    * - ``elko_mic_func.sdc``, ``elko_mic_bist.sdc``, ``elko_mic_shift.sdc``
      - ``make views``
      - Sign-off's constraint checks (sdc, constrained, exceptions) on the
-       constraints they are written from, in r10.
+       constraints they are written from, in r11.
 
 Each corner's Liberty is written in a session of its own, from function-mode
-constraints that set no driving cell and no load. The written SDC files name
+constraints that set no driving cell and no load, and from that corner's
+SPEF. The written SDC files name
 inner reference pins and, in ``bist``, the BIST select registers, so they
 serve flat timing with ``elko_mic.v`` only. With the Liberty model the chip
 uses its own constraints and the budgets under Port timing.
@@ -172,7 +174,7 @@ block.
      - 2,035.80 to 2,044.98
 
 The current at each tap during a sustained rebuild, the larger of the two
-workloads, is as follows (run r10, tap current report).
+workloads, is as follows (run r11, tap current report).
 
 .. list-table::
    :header-rows: 1
@@ -181,8 +183,8 @@ workloads, is as follows (run r10, tap current report).
      - VDD (mA)
      - VSS (mA)
    * - N1
-     - 28.01
-     - 27.72
+     - 28.02
+     - 27.73
    * - N2
      - 27.52
      - 27.64
@@ -190,14 +192,14 @@ workloads, is as follows (run r10, tap current report).
      - 26.67
      - 26.81
    * - S1
-     - 29.48
+     - 29.49
      - 29.57
    * - S2
      - 29.43
      - 29.38
    * - sum
-     - 141.11
-     - 141.12
+     - 141.13
+     - 141.13
 
 The block's own static drop, from the landings inward, is the figure the chip
 must add to the drop of its trunks up to the landings. The specification
@@ -212,25 +214,26 @@ allows the block 1.6% (19.2 mV) per rail at a workload's own power.
      - drop VSS
      - run
    * - sustained cost pass
-     - 147.7 mW
+     - 147.8 mW
      - 1.56%
      - 1.53%
-     - r10, whole sign-off
+     - r11, whole sign-off
    * - sustained rebuild
-     - 169.3 mW
-     - 1.57%
+     - 169.4 mW
+     - 1.56%
      - 1.51%
-     - r10, rebuild power run
+     - r11, rebuild power run
    * - idle, ``clk`` and ``ring_clk`` running
      - 2.88 mW
      - not run
      - not run
-     - r10, idle power run
+     - r11, idle power run
 
 Power is that of the final netlist with its parasitics, from testbench
-activity. At 1.25 times the rebuild power, current density stays within the
-specification's 70% of the DC limit, with the worst at 66.9% on a Metal1
-follow-pin rail and 49.9% in the TopVia2 cuts of a landing (r10).
+activity. At 1.25 times the rebuild power, current density exceeds the
+specification's 70% of the DC limit on a Metal1 follow-pin rail in the
+engine's count lines, at 74.5% (r11). TopVia2 reads 49.8%. This is open in
+the block.
 
 
 Clocks and resets
@@ -260,7 +263,7 @@ running in idle, and ``jtag_tck`` is normally stopped. Setup uncertainty is
 The port budgets of ``clk`` count from the mean clock arrival at the block's
 registers, so the chip's registers that talk to these ports should be clocked
 at that arrival. The views check times the budgets from one register near the
-mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r10).
+mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r11).
 
 .. list-table::
    :header-rows: 1
@@ -269,14 +272,14 @@ mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r10).
      - early arrival (ns)
      - late arrival (ns)
    * - slow
-     - 1.733
-     - 1.915
+     - 1.907
+     - 2.108
    * - typical
-     - 1.142
-     - 1.262
+     - 1.246
+     - 1.378
    * - fast
-     - 0.706
-     - 0.780
+     - 0.723
+     - 0.799
 
 The Liberty views also carry the minimum and maximum clock tree paths of each
 clock pin. A chip register clocked earlier than the mean arrival takes from
@@ -353,7 +356,7 @@ of which mixes clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - 75
 
-The lengths are those of the layout of run r10 (``make``,
+The lengths are those of the layout of run r11 (``make``,
 ``scan_chains.txt`` in the build folder), 23,248 flops in all. To shift,
 ``scan_mode`` and ``scan_en`` are held at 1 and the three resets at 1
 (inactive), and all three clocks run at up to 10 MHz. ``scan_mode`` at 1
@@ -362,7 +365,7 @@ by ``scan_en``.
 Chain 7 begins with the TAP's falling-edge flops, so ``scan_in[7]`` is taken on
 the falling edge of ``jtag_tck``. In function ``scan_mode`` and ``scan_en``
 must be 0. No test patterns come with the block. The chains were shifted with
-alternating and random patterns in simulation of the final netlist (r10,
+alternating and random patterns in simulation of the final netlist (r11,
 ``make scan-check``).
 
 TAP
@@ -493,28 +496,29 @@ and late.
 
 Each reset must reach the flops it resets within one period of its own clock,
 counted without clock latency, and has no hold check. In the flat timing of
-the views check (run r10) this leaves the chip's own reset path 6.55 ns of
-the 7.692 ns for ``rst_n`` at the slow corner, 49.58 ns for ``ring_rst_n``
-and 98.33 ns for ``jtag_trst_n``.
+the views check (run r11) this leaves the chip's own reset path 6.40 ns of
+the 7.692 ns for ``rst_n`` at the slow corner, 49.57 ns for ``ring_rst_n``
+and 98.24 ns for ``jtag_trst_n``.
 
 
 Timing model
 ------------
 
 ``make views-check`` times the block twice with OpenSTA at each corner, with
-the function-mode constraints of the block. Flat timing reads the routed
-netlist with its SPEF. The model timing reads a wrapper that holds the block
-as one instance of its Liberty cell, with its ports wired straight through,
-and the same constraints, with each budget's reference arrival added to the
-delay.
+the function-mode constraints of the block and the corner's SPEF. Flat timing
+reads the routed netlist. The model timing reads a wrapper that holds the
+block as one instance of its Liberty cell, with its ports wired straight
+through, and the same constraints, with each budget's reference arrival added
+to the delay.
 The check compares the setup and hold slack of every port. It fails where the
 model reads more than 20 ps better than flat timing, which would hide a miss
 at the chip, or more than 50 ps worse. A kept bad case, two arcs of the model
-moved by 30 ps, makes it fail on exactly those two.
+moved by 30 ps, makes it fail on those two beside any miss of the layout
+itself.
 
-On the layout of run r10 the check passes. The table gives, for
-each corner and check, the largest difference in each direction, model slack
-minus flat slack.
+On the release layout (run r11) the check passes. The table gives, for each
+corner and check, the largest difference in each direction, model slack minus
+flat slack.
 
 .. list-table::
    :header-rows: 1
@@ -525,117 +529,98 @@ minus flat slack.
      - hold, better (ps)
      - hold, worse (ps)
    * - slow
-     - +5.4 (``jtag_tms``)
-     - -12.3 (``pix_last``)
-     - +5.4 (``scan_out[7]``)
-     - -33.9 (``jtag_tms``)
+     - +8.7 (``jtag_tdi``)
+     - -11.2 (``scan_out[7]``)
+     - +8.8 (``scan_out[7]``)
+     - -31.7 (``pix_valid``)
    * - typical
-     - +4.9 (``jtag_tdi``)
-     - -11.2 (``pix_last``)
-     - +8.2 (``pix_last``)
-     - -22.7 (``jtag_tms``)
+     - +6.6 (``jtag_tms``)
+     - -7.9 (``jtag_tdo``)
+     - +6.9 (``jtag_tdo``)
+     - -20.2 (``pix_valid``)
    * - fast
-     - +4.4 (``jtag_tdi``)
-     - -11.1 (``pix_last``)
-     - +8.4 (``pix_last``)
-     - -18.0 (``jtag_tms``)
+     - +5.3 (``scan_in[7]``)
+     - -6.3 (``jtag_tdo``)
+     - +5.5 (``jtag_tdo``)
+     - -17.5 (``jtag_tms``)
 
 The hold of single-bit inputs such as ``jtag_tms``, ``pix_valid`` and
 ``ring_in_valid`` reads worse through the model, because the model comes from
 the router's timer, which gives an ``sg13g2_a22oi_1`` behind a 0.2 ns input
 slew about 30 ps less delay than OpenSTA.
 
+A port net must stay short for the model to hold. In r10 timing repair had
+moved the buffer of ``pix_last`` 610 um from its pin. With the kit's via
+resistances the model then read that port 52.6 ps worse for setup and 40.6 ps
+better for hold than flat timing at the slow corner, because it lumps the
+whole port net into the pin's capacitance. Placement now fixes every port
+buffer at its pin.
+
 The model cannot hold the reset bounds, which ignore clock latency while the
 model's arcs count from the clock pin. Through the model the reset pins read
-better than flat timing by about their clock's insertion delay, 1.79 ns for
-``rst_n``, 0.66 ns for ``ring_rst_n`` and 0.51 ns for ``jtag_trst_n`` at the
-slow corner. The chip should time its reset paths to the pins against the
-allowances under Port timing instead.
-
-The views are written with one SPEF from the kit's nominal extraction rules
-at every corner, while sign-off times the slow corner at maximum RC and the
-fast one at minimum RC. With nominal RC the pixel inputs' hold at the fast
-corner reads +0.077 ns flat (``pix_data[122]``). Sign-off's worst slacks on the r10 layout were setup +0.095 ns (slow,
-``cost_ready`` to the FIFO output register) and hold +0.081 ns (fast).
+better than flat timing by about their clock's insertion delay, 1.97 ns for
+``rst_n``, 0.64 ns for ``ring_rst_n`` and 0.72 ns for ``jtag_trst_n`` at the
+slow corner (r11). The chip should time its reset paths to the pins against
+the allowances under Port timing instead.
 
 
 Interconnect corners
 --------------------
 
-The views and the flow's own timing take one SPEF from the nominal rules that
-the flow extracts with. To see how far the kit's interconnect corners move the
-block, we timed the routed layout of run r10 again with the router's timer,
-in every mode, on that SPEF scaled to maximum and minimum RC (``make
-rc-spread``). The factors are the ratio of the kit's maximum and minimum rule
-sets to its nominal set over the whole layout: capacitance 1.114 and
-resistance 1.110 at maximum, 0.881 and 0.890 at minimum. Function and BIST
-modes read the same slack, and shift mode differs only in its setup slack,
-which stays above 42 ns.
+The platform's RC script gives Via1 to Via4 2 ohm a cut, while the kit's
+technology LEF and sign-off give 20 ohm. The flow's own timing and its repairs
+use the platform's figure. The views and the hand-off SPEF come from a second
+extraction of the routed layout with the LEF's figures (``flow/extract.tcl``),
+which brings the net resistance to within 0.5% of sign-off's extraction
+(26.5 against 26.6 Mohm summed over all nets of r10).
+
+Each corner scales that extraction by the kit's own interconnect spread. The
+kit's minimum and maximum OpenRCX rule sets give 0.881 and 1.114 times the
+capacitance of its nominal set over the whole layout, and 0.890 and 1.110
+times the resistance (``make rc-spread`` on r10). The slow files therefore
+carry 1.114 and 1.110 in their units, and the fast files 0.881 and 0.890.
+Sign-off scales the capacitance alone, by 1.12 and 0.88.
+
+Worst function-mode slack of the release layout (run r11):
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - RC
-     - setup (ns)
-     - change (ps)
-     - hold (ns)
-     - change (ps)
-   * - slow
-     - nominal
-     - +0.260
-     -
-     - +0.382
-     -
-   * - slow
-     - maximum
-     - +0.159
-     - -102
-     - +0.383
-     - +2
-   * - slow
-     - minimum
-     - +0.365
-     - +105
-     - +0.350
-     - -31
-   * - fast
-     - nominal
-     - +2.272
-     -
-     - +0.055
-     -
-   * - fast
-     - minimum
-     - +2.324
-     - +52
-     - +0.064
-     - +8
-   * - fast
-     - maximum
-     - +2.215
-     - -58
-     - +0.045
-     - -10
+   * - timing
+     - parasitics
+     - setup, slow (ns)
+     - hold, fast (ns)
+   * - flow, after routing
+     - platform's via resistance, nominal RC
+     - +0.440
+     - +0.034
+   * - flat timing of the views check
+     - LEF's via resistance, scaled as above
+     - +0.406
+     - +0.012
+   * - sign-off
+     - sign-off's own extraction
+     - +0.385
+     - +0.092
 
-Maximum RC takes about 0.1 ns of setup slack at the slow corner, still on the
-path from ``cost_ready`` to ``u_cost_out.out_q[70]``. Minimum RC gives the fast
-corner 8 ps more hold slack, and the worst hold path, from ``cost_ready`` to
-``u_cost_out.credit_q``, keeps at least +0.045 ns at either RC corner. The
-chip therefore has no margin to take from the block at either end of the
-interconnect spread, and must meet the port budgets as stated, with sign-off's
-lower setup figure (+0.095 ns) as the one that binds.
+The hold figure of the views check is lower than sign-off's. Its fast files
+also scale the resistance down by 11%, which sign-off does not, and we have
+not traced the rest of the difference. The chip has no margin to take from
+the block at either end of the spread, and must meet the port budgets as
+stated.
 
-The kit's nominal magic rules do not agree with the flow's nominal rules. On
-this layout they give 2.7 times the net capacitance (4,120 pF against 1,522
-pF, about 0.45 against 0.17 fF per um of routed signal wire) at a resistance
-within 1%, and with them the slow corner misses setup by 5.6 ns, so their
-sets serve here only for their spread about their own nominal.
+The kit's nominal rule set does not agree with the flow's nominal rules. On
+r10 it gives 2.7 times the net capacitance (4,120 pF against 1,522 pF, about
+0.45 against 0.17 fF per um of routed signal wire) at a resistance within 1%,
+and with it the slow corner misses setup by 5.6 ns, so the kit's sets serve
+here only for their spread about their own nominal.
 
 
 Not included and open
 ---------------------
 
+- Current density exceeds 70% of the DC limit on one Metal1 follow-pin rail
+  (74.5%, run r11).
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.
@@ -651,5 +636,7 @@ Not included and open
   testbench run with a stuck cell in every macro, which runs on the RTL and
   not on the final netlist.
 - The timing model reads the reset bounds too well and the hold of
-  single-bit inputs too pessimistically, as described under Timing model, and
-  is written from nominal parasitics.
+  single-bit inputs too pessimistically, as described under Timing model.
+- The views' parasitics scale one extraction by the kit's RC spread over the
+  whole layout, not per layer or per net, and at the fast corner their flat
+  timing reads hold lower than sign-off does (Interconnect corners).

@@ -10,8 +10,8 @@ overflow in tracks. Area is standard-cell area without fill.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of the sign-off run of r10, written by the sign-off command
-itself (``make signoff-record``). The record check of every later sign-off compares its figures
+``signoff.csv`` holds the main figures of the release layout (r11), written by the sign-off command
+itself with ``--record``. The record check of every later sign-off compares its figures
 with that row.
 
 Records
@@ -29,3 +29,5 @@ Records
   port buffer, and the routed check's hold and ring failures that stopped its sign-off.
 - ``r10_closure_signoff.rst``: the whole sign-off after the engine review, the views check and the
   COLUMNS runs of mutant 113.
+- ``r11_release.rst``: release 1.0, the port buffers fixed at their pins, the views from the LEF's via
+  resistances, and the two release runs of the r10 layout before it.
