@@ -41,7 +41,7 @@ KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_
 CORNER_FILES = $(KIT_FILES) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 FUNC_SDC_FILES = $(CONSTRAINTS_DIR)/$(DESIGN).sdc $(CONSTRAINTS_DIR)/$(DESIGN)_func.sdc
 SDC_FILES = $(FUNC_SDC_FILES) $(foreach mode,bist shift,$(CONSTRAINTS_DIR)/$(DESIGN)_$(mode).sdc)
-FLOW_COMMON = flow/settings.tcl flow/load.tcl tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/rc.tcl tools/tools.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the checksums
@@ -77,7 +77,7 @@ $(STAMP_DIR)/final_timing: $(BUILD_DIR)/6_final.odb FORCE
 $(STAMP_DIR)/gds: $(BUILD_DIR)/6_final.def FORCE
 	$(call stamp,$< flow/gds.py $(CELL_GDS) $(MACRO_GDS),klayout $(GDS_ALLOW_EMPTY))
 $(STAMP_DIR)/views: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/views.tcl flow/extract.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES) $(TECH_LEF),$(LAYOUT) $(CORNERS) $(MODES) $(foreach corner,$(CORNERS),$(VIEWS_RC_$(corner))))
+	$(call stamp,$< flow/views.tcl $(FLOW_COMMON) $(VIEWS_SDC) $(SDC_FILES) $(CELL_LIB_TYP) $(MACRO_LIBS_TYP) $(CORNER_FILES) $(TECH_LEF),$(LAYOUT) $(CORNERS) $(MODES) $(foreach corner,$(CORNERS),$(VIEWS_RC_$(corner))))
 
 FORCE:
 
@@ -161,19 +161,16 @@ VIEW_COPIES = $(foreach suffix,v gds,$(VIEWS_DIR)/$(DESIGN).$(suffix))
 VIEW_SPEFS = $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEWS = VIEWS_SDC=$(1) VIEWS_DIR=$(2) VIEWS_SPEF=$(3)
 
-# The views' parasitics are extracted again with the technology LEF's via resistances, which sign-off
-# uses, in place of the platform's. Each corner scales that extraction by the capacitance and resistance
-# totals of the kit's maximum and minimum rule sets over its nominal set, measured on the r10 layout by
-# make rc-spread, through the SPEF's units.
+# The views' parasitics are the flow's own extraction, which takes the technology LEF's via resistances as
+# sign-off does. Each corner scales it by the capacitance and resistance totals of the kit's maximum and
+# minimum rule sets over its nominal set, measured on the r10 layout by make rc-spread, through the SPEF's units.
 VIEWS_RC_slow = 1.114 1.110
 VIEWS_RC_typ = 1 1
 VIEWS_RC_fast = 0.881 0.890
 
-$(VIEWS_DIR)/$(DESIGN).spef: $(STAMP_DIR)/views
+$(VIEWS_DIR)/$(DESIGN).spef: $(BUILD_DIR)/6_final.spef
 	@mkdir -p $(VIEWS_DIR)
-	VIEWS_DIR=$(VIEWS_DIR) $(call RUN,views_extract) $(LAYOUT) flow/extract.tcl > $(LOG_DIR)/views_extract.log 2>&1 \
-	    || { tail -20 $(LOG_DIR)/views_extract.log; exit 1; }
-	@grep "via resistance" $(LOG_DIR)/views_extract.log
+	cp $< $@
 
 $(VIEW_SPEFS): $(VIEWS_DIR)/$(DESIGN)_%.spef: $(VIEWS_DIR)/$(DESIGN).spef
 	sed -e 's/^\*C_UNIT 1 PF$$/*C_UNIT $(word 1,$(VIEWS_RC_$*)) PF/' -e 's/^\*R_UNIT 1 OHM$$/*R_UNIT $(word 2,$(VIEWS_RC_$*)) OHM/' $< > $@.part
@@ -187,7 +184,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(STAMP_DIR)/views $(VIEW_SPEFS)
 	        || { tail -20 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 	@for mode in $(MODES); do \
-	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR),) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
+	    CORNER=slow MODE=$$mode $(call VIEWS,,$(VIEWS_DIR),$(VIEWS_DIR)/$(DESIGN)_slow.spef) $(call RUN,views_$$mode) $(LAYOUT) flow/views.tcl > $(LOG_DIR)/views_$$mode.log 2>&1 \
 	        || { tail -20 $(LOG_DIR)/views_$$mode.log; exit 1; }; \
 	done
 	@cat $(foreach name,$(CORNERS) $(MODES),$(LOG_DIR)/views_$(name).time)

@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/load.tcl
 read_db $results/3_place.odb
 read_sdc $env(CONSTRAINTS_DIR)/elko_mic_func.sdc
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal [join $signal_layers -]
 

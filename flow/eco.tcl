@@ -1,10 +1,10 @@
 set corners {slow fast}
 source flow/load.tcl
 read_db $results/5_2_route.odb
-source flow/clocked.tcl
-source $env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $layout_dont_use
+source flow/rc.tcl
 read_spef $results/5_2_route.spef
+source flow/clocked.tcl
+set_dont_use $layout_dont_use
 
 # FAILING ENDS
 # With both corners in one session the fast corner takes the slow clock latency on part of the tree,
@@ -47,7 +47,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-if {$setup_slack < 0} { repair_timing -setup -setup_margin $setup_margin }
+if {$setup_slack < $setup_margin} { repair_timing -setup -setup_margin $setup_margin }
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The router wires a net into the same ring whatever its seed, so the cells of such a net get a site

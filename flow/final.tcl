@@ -1,6 +1,6 @@
 source flow/load.tcl
 read_db $results/5_3_eco.odb
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set ::clock_tree_built 1
 read_sdc $env(CONSTRAINTS_DIR)/elko_mic_func.sdc
 set_propagated_clock [all_clocks]

@@ -6,7 +6,7 @@ foreach lef $env(MACRO_LEFS) { read_lef $lef }
 read_verilog $results/1_synth.v
 link_design $env(DESIGN)
 read_sdc $env(CONSTRAINTS_DIR)/elko_mic_func.sdc
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $layout_dont_use
 
 set block [ord::get_db_block]

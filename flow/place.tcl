@@ -1,7 +1,7 @@
 source flow/load.tcl
 read_db $results/3_1_scan.odb
 read_sdc $env(CONSTRAINTS_DIR)/elko_mic_func.sdc
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $layout_dont_use
 set_routing_layers -signal [join $signal_layers -]
 

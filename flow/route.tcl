@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/load.tcl
 read_db $results/4_cts.odb
 source flow/clocked.tcl
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set_dont_use $layout_dont_use
 
 # GLOBAL ROUTE

@@ -8,13 +8,17 @@ if {$stage eq "place"} {
     read_db $results/6_final.odb
     set ::clock_tree_built 1
 }
-read_sdc $env(CONSTRAINTS_DIR)/elko_mic_$mode.sdc
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
+
+# The port budgets take their reference register from the clock arrivals when the constraints are read, so
+# the routed parasitics go in first.
 if {$stage eq "place"} {
+    read_sdc $env(CONSTRAINTS_DIR)/elko_mic_$mode.sdc
     estimate_parasitics -placement
 } else {
-    set_propagated_clock [all_clocks]
     read_spef $results/6_final.spef
+    read_sdc $env(CONSTRAINTS_DIR)/elko_mic_$mode.sdc
+    set_propagated_clock [all_clocks]
 }
 
 # REPORTS

@@ -1,10 +1,14 @@
 set corners $env(CORNER)
 source flow/load.tcl
 read_db $results/6_final.odb
-source $env(PLATFORM_DIR)/setRC.tcl
+source flow/rc.tcl
 set views $env(VIEWS_DIR)
 file mkdir $views
 set ::clock_tree_built 1
+
+# The port budgets take their reference register from the clock arrivals when the constraints are read.
+# Read before the parasitics, the pick fell on an SRAM clock pin 0.13 ns ahead of the mean arrival.
+read_spef $env(VIEWS_SPEF)
 
 if {[info exists env(MODE)]} {
     # CONSTRAINTS BY MODE
@@ -15,7 +19,6 @@ if {[info exists env(MODE)]} {
     # TIMING MODEL
     read_sdc $env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
-    read_spef $env(VIEWS_SPEF)
     write_timing_model -library_name $env(DESIGN)_$corners -cell_name $env(DESIGN) $views/$env(DESIGN)_$corners.lib
 
     # ABSTRACT

@@ -16,6 +16,9 @@ UNCONSTRAINED = 1e20
 
 # The flat session writes its constraints back out, so that the wrapper reads exactly what the block was
 # timed with, and lists the clock arrival at each reference pin of the port budgets.
+# The SPEF is read before the constraints, as sign-off does, because the port budgets pick their reference
+# register by the clock arrivals at the time they are read. Without wires that pick fell on an SRAM clock
+# pin 0.13 ns ahead of the mean arrival at the fast corner.
 FLAT_TCL = r"""
 sta::set_thread_count $env(THREADS)
 read_liberty $env(CELL_LIB)
@@ -23,8 +26,8 @@ foreach lib $env(MACRO_LIBS) { read_liberty $lib }
 read_verilog $env(NETLIST)
 link_design $env(DESIGN)
 set ::clock_tree_built 1
-read_sdc $env(SDC)
 read_spef $env(SPEF)
+read_sdc $env(SDC)
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 

@@ -1,10 +1,9 @@
-source flow/load.tcl
-read_db $results/6_final.odb
 source $env(PLATFORM_DIR)/setRC.tcl
 
 # KIT VIA RESISTANCE
-# The platform's RC script gives Via1 to Via4 2 ohm a cut where the kit's technology LEF gives 20, and
-# sign-off extracts with the kit's figures. The views and the hand-off SPEF take the LEF's figures.
+# The platform's RC script gives Via1 to Via4 2 ohm a cut and the top vias a tenth of their figures, where
+# the kit's technology LEF gives 20 ohm for Via1 to Via4, and sign-off extracts with the LEF's figures. Every
+# stage estimates and extracts with the LEF's figures, so that repair sees the delays that sign-off reads.
 set channel [open $env(TECH_LEF)]
 set layer ""
 set type ""
@@ -18,6 +17,3 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $env(VIEWS_DIR)/$env(DESIGN).spef
