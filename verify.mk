@@ -47,6 +47,13 @@ signoff: gds scan-check xcheck
 	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
 	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
 
+# Rail, stack and cell currents of both power runs, for the grid's derivation in the specification.
+grid-currents:
+	@mkdir -p $(REPORTS_DIR)
+	python3 scripts/grid_currents.py $(SIGNOFF_OUT) build/signoff-rebuild --layout $(BUILD_DIR)/6_final.def \
+	    $(foreach macro,$(MACROS),--macro-lef $(SRAM_DIR)/lef/$(macro).lef) > $(REPORTS_DIR)/grid_currents.txt
+	@cat $(REPORTS_DIR)/grid_currents.txt
+
 # RELEASE
 # One run from an empty build folder: the GDS and the views, the flow's own checks and the equivalence
 # proof, the scan shift and reset checks, the own power scripts' cases, the views check, the two extra
@@ -74,4 +81,4 @@ power-tests:
 
 ci: model power-tests ci-flow early scan-check xcheck signoff-ci
 
-.PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff release power-tests ci
+.PHONY: model signoff-ci early signoff-full signoff-record signoff-idle signoff-rebuild signoff release power-tests ci grid-currents
