@@ -69,12 +69,13 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # TAP FEED
-# Next to its landing a tap strap stands a few millivolts above the straps beside it, and the Metal1 rails
-# tied to both carried up to 94% of their DC limit at 1.25 times the cost-pass power. Within
-# tap_feed_clearance of the die edge, the tap straps therefore drop no stack to the rails.
-set die_y1 [$die yMin]
-set die_y2 [$die yMax]
-set clearance [expr {round($tap_feed_clearance * $dbu)}]
+# The tap straps feed the TopMetal2 straps and the macros' Metal5 straps, and drop no stack to the rails.
+# Stacks along them lowered the cost-pass drop by 0.03 points and put 29 gcell edges over the adjusted
+# routing capacity, against 6 without (run r12).
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+}
 set removed 0
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -86,13 +87,19 @@ foreach name {VDD VSS} {
             } elseif {[$wire getWireShapeType] ne "DRCFILL"} {
                 continue
             }
-            set x [expr {([$wire xMin] + [$wire xMax]) / 2 / double($dbu)}]
+            set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
             set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-            if {$y - $die_y1 > $clearance && $die_y2 - $y > $clearance} continue
+            set over_macro 0
+            foreach box $macros {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    set over_macro 1
+                }
+            }
+            if {$over_macro} continue
             set on_tap 0
             foreach tap $taps {
-                set centre [expr {[lindex $tap 1] * $tap_step}]
-                if {abs($x - $centre) < $tap_spacing / 2 + $tap_width} { set on_tap 1 }
+                set centre [expr {[lindex $tap 1] * $tap_step * $dbu}]
+                if {abs($x - $centre) < ($tap_spacing / 2 + $tap_width) * $dbu} { set on_tap 1 }
             }
             if {$on_tap} {
                 odb::dbSBox_destroy $wire
@@ -104,27 +111,29 @@ foreach name {VDD VSS} {
 puts "tap feed: $removed stack shapes removed"
 
 # TAP PINS
-# Each landing is a TopMetal2 pin at the die edge, outside the rings, tied down to its TopMetal1 strap.
+# Each landing is a TopMetal2 pin at the die edge, outside the rings, tied down to its TopMetal1 strap by one
+# TopVia2 array that fills the landing. The arrays that pdngen makes at the strap crossings are only two cuts
+# deep, and with the whole tap current through eight cuts the landing alone took 7 mV of the drop.
 set top_layer [$tech findLayer TopMetal2]
 set landing_depth [expr {[$core yMin] / double($dbu) - $ring_offset - 2 * $ring_width - $ring_spacing - 2.0}]
-set tap_via ""
-set tap_area 0
+set template ""
 foreach via [$block getVias] {
-    if {[$via getBottomLayer] ne [$tech findLayer TopMetal1] || [$via getTopLayer] ne $top_layer} continue
-    set width 0
-    set height 0
-    foreach box [$via getBoxes] {
-        if {[$box getTechLayer] eq $top_layer} {
-            set width [$box getDX]
-            set height [$box getDY]
-        }
-    }
-    if {$width <= round($tap_width * $dbu) && $height <= round($landing_depth * $dbu) && $width * $height > $tap_area} {
-        set tap_via $via
-        set tap_area [expr {$width * $height}]
-    }
+    if {[$via hasParams] && [[[$via getViaParams] getCutLayer] getName] eq "TopVia2"} { set template $via }
 }
-if {$tap_via eq ""} { error "no TopVia2 array fits a tap landing" }
+if {$template eq ""} { error "no TopVia2 array to take the landing's rule from" }
+set params [$template getViaParams]
+set cut [$params getXCutSize]
+set space [$params getXCutSpacing]
+set margin_x [expr {max([$params getXBottomEnclosure], [$params getXTopEnclosure])}]
+set margin_y [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+set columns [expr {(round($tap_width * $dbu) - 2 * $margin_x + $space) / ($cut + $space)}]
+set rows [expr {(round($landing_depth * $dbu) - 2 * $margin_y + $space) / ($cut + $space)}]
+$params setNumCutCols $columns
+$params setNumCutRows $rows
+set tap_via [odb::dbVia_create $block tap_landing_${rows}x$columns]
+$tap_via setViaGenerateRule [$template getViaGenerateRule]
+$tap_via setViaParams $params
+puts "tap landing: $rows x $columns TopVia2 cuts"
 
 foreach name {VDD VSS} {
     set swires($name) [lindex [[$block findNet $name] getSWires] 0]

@@ -51,13 +51,12 @@ set ring_spacing 2.5
 set ring_offset 1.0
 set tm1_width 4.0
 set tm1_pitch_target 80.0
-set tm2_width 4.0
+set tm2_width 8.0
 set tm2_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
-set tap_width 8.0
+set tap_width 12.0                   ;# the widest pair between the straps beside it
 set tap_spacing 4.0
-set tap_feed_clearance 100.0          ;# no rail stacks under a tap strap this close to its landing
 
 # SCAN
 set scan_flop sg13g2_sdfrbp_1
