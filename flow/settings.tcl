@@ -55,7 +55,7 @@ set tm2_width 8.0
 set tm2_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
-set tap_width 12.0                   ;# the widest pair between the straps beside it
+set tap_width 12.0                   ;# six columns of landing cuts
 set tap_spacing 4.0
 
 # SCAN
@@ -79,7 +79,7 @@ set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree
 set cts_max_skew 0.15
 set macro_clock_lead 0.3
 set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
-set setup_margin 0.0
+set setup_margin 0.05                  ;# the flow reads the port budgets within a few tens of ps of sign-off
 set hold_margin 0.02
 set eco_hold_margin 0.08                ;# both corners in one session read fast hold 43 ps high
 
