@@ -46,6 +46,7 @@ signoff: gds scan-check xcheck
 	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
 	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
 	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
+	$(MAKE) grid-currents
 
 # Rail, stack and cell currents of both power runs, for the grid's derivation in the specification.
 grid-currents:
@@ -58,8 +59,8 @@ grid-currents:
 # One run from an empty build folder: the GDS and the views, the flow's own checks and the equivalence
 # proof, the scan shift and reset checks, the own power scripts' cases, the views check, the two extra
 # power runs, the whole sign-off at the release bars, and the own power scripts on the release layout.
-# A miss of the views check is listed at the end instead of stopping the run, so that sign-off still
-# judges the release.
+# A miss of the views check or of an own power check is listed at the end instead of stopping the run, so
+# that sign-off still judges the release and every own check runs.
 RELEASE_MISSES = build/release_misses.txt
 
 release: all ci-flow scan-check xcheck power-tests
@@ -67,9 +68,12 @@ release: all ci-flow scan-check xcheck power-tests
 	$(MAKE) views-check || echo "views-check" >> $(RELEASE_MISSES)
 	$(MAKE) signoff-idle signoff-rebuild
 	signoff run $(SIGNOFF_CONFIG) -D layout=$(BUILD_DIR) --release $(SIGNOFF_FLAGS)
-	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv
-	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild
-	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv
+	python3 scripts/idle_ratio.py build/signoff-idle/power/instances.tsv $(SIGNOFF_OUT)/power/instances.tsv \
+	    || echo "idle ratio" >> $(RELEASE_MISSES)
+	python3 scripts/current_density.py $(SIGNOFF_OUT) build/signoff-rebuild || echo "current density" >> $(RELEASE_MISSES)
+	python3 scripts/tap_currents.py build/signoff-rebuild build/signoff/tap_currents.csv \
+	    || echo "tap currents" >> $(RELEASE_MISSES)
+	$(MAKE) grid-currents
 	@if [ -s $(RELEASE_MISSES) ]; then echo "release: these own checks failed: $$(cat $(RELEASE_MISSES))"; exit 1; fi
 	@echo "release: every step passed"
 
