@@ -9,17 +9,17 @@ elko_mic,bench_rebuild_end_ns,64018
 elko_mic,bench_rebuild_start_ns,5551.1
 elko_mic,bench_workload_end_ns,57079.8
 elko_mic,bench_workload_start_ns,20165.9
-elko_mic,cell_area_um2,2.63525e+06
+elko_mic,cell_area_um2,2.65401e+06
 elko_mic,core_area_um2,6.05357e+06
 elko_mic,die_area_um2,6.27334e+06
 elko_mic,excepted_endpoints,786
 elko_mic,exceptions,20
-elko_mic,hold_slack_ns,0.092305
+elko_mic,hold_slack_ns,0.122121
 elko_mic,max_delays_ns,157.692
 elko_mic,period_ns,7.692
-elko_mic,power_mw,147.808
+elko_mic,power_mw,147.841
 elko_mic,rebuild_budget_ratio,1.02695
-elko_mic,setup_slack_ns,0.385342
+elko_mic,setup_slack_ns,0.076264
 elko_mic,synth_cells,114241
 elko_mic,timed_endpoints,189696
-elko_mic,wire_length_um,9.19692e+06
+elko_mic,wire_length_um,9.23755e+06
