@@ -292,7 +292,100 @@ last changed this table; runs/ holds the layout figures.
      - the window is documented and held by the test. The gap is 909 cycles
        with the four-cycle acceptance in it, so the reading of 913 counted
        the acceptance twice.
+   * - G1
+     - The derivation gave no drop budget, and most of the drop lies north to
+       south in the TopMetal1 mesh (0.41 ohm per square against 0.14 for the
+       8 um TopMetal2 straps). A first-order mesh put the middle band of the
+       die at 13 to 16 mV at 145 mA, which holds 1.6% only to first order.
+     - minor
+     - The specification gives the budget by part. The grid is kept: the
+       solver reads 0.95% during a rebuild, and TopMetal1 straps wider than
+       4 um would widen every rail stack beneath them.
+     - run r13 (drop of both power runs)
+     - budget stated, drop measured
+   * - G2
+     - The tap strap's length and ties were not stated, the arrays where it
+       meets the TopMetal2 straps were left out of the budget, and the south
+       taps carry 31 mA against 27 to 28 mA in the north, not a fifth each.
+     - minor
+     - The specification states the full-height tap strap, its 4 x 6 arrays
+       into the ring and every TopMetal2 strap, and sizes the landing for the
+       south taps' measured 30.6 mA.
+     - ``make`` tap currents on run r13
+     - stated, tap currents measured
+   * - G3
+     - The rail figure of 77 uA a stack was called a bound, while the solver
+       reads 150 uA stacks at the table band edges. With the load of a window
+       on one rail and one side of a stack, the rail carries 154 uA (35%), and
+       the strap pitch can grow about twice for current density, not several
+       times.
+     - minor
+     - The specification gives the 154 uA case and the reason for the
+       150 uA stacks, and drops the claim about the pitch.
+     - ``make grid-currents`` on run r13
+     - stated
+   * - G4
+     - Solver loops are no currents, yet the current density check judges
+       them, and no grid rule bounds them. They read 74.5% in release 1.0.
+     - serious
+     - The check still judges them, so that no real rail current is missed.
+       The grid lowered the worst loop to 36.6%. The weakness is listed in
+       the README.
+     - own current density check on run r13
+     - open as a weakness, passes on r13
+   * - G5
+     - The macros' current and supply path were not derived, and a row piece
+       shorter than 39.33 um between halos could miss every stack of one
+       net.
+     - minor
+     - The specification gives the macros' current and the densest macro
+       strap. The drop solver finds every shape of both nets connected, so
+       no rail piece lacks a stack.
+     - sign-off ``ir`` (all shapes connected), run r13
+     - stated
+   * - G6
+     - The stack's cut counts were not stated.
+     - minor
+     - The specification gives 10 cuts on each of Via1 to Via4 and four
+       TopVia1 cuts.
+     - own current density check (Via1 to TopVia1)
+     - stated
+   * - G7
+     - The tap table used the plan's die width of 2,980 um, 14 to 73 um off
+       the frozen positions, and the zones table the plan's core width.
+     - minor
+     - Both tables give the frozen outline's figures.
+     - tap currents (x ranges of the landings)
+     - fixed
+   * - G8
+     - The requirements call the cost pass the peak, while the grid is
+       sized on the rebuild, and the table gave no rebuild drop or current.
+     - minor
+     - The specification gives both powers and currents, and the drop of
+       both runs.
+     - run r13
+     - stated
+   * - G9
+     - The specification let the chip's drop add to the block's 2%, while the
+       requirements share one limit between the levels.
+     - minor
+     - The block keeps its own drop at 1.0% at its own power and leaves at
+       least 0.6% to the chip.
+     - sign-off ``ir``, run r13
+     - stated
+   * - G10
+     - The grid alone covers 10% of TopMetal1 and 21% of TopMetal2 against
+       the kit's minimum density of 25%.
+     - minor
+     - None yet: the layout has no metal fill, and the density rules are not
+       run (README, open items).
+     - not covered
+     - open
 
 The engine schedule adopted for S5 was checked afterwards in the same way, by
 working cases through the specification and the interface. E1 to E5 are the
 cases found, and their runs stand in the testbench.
+
+The power grid of release 1.1 was checked in the same way, from the
+requirements, the specification's power section and the kit's technology LEF
+alone. G1 to G10 are the cases found.

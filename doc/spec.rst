@@ -764,23 +764,23 @@ their supply on Metal4, and a macro row blocks Metal1 to Metal4.
      - x (um)
      - contents
    * - west
-     - 0 to 700
+     - 0 to 726
      - H0 (R0, flush north) above H1 (MX) and H2 (R0) above H3 (MX, flush
        south). Each pair faces a 100 um channel that holds its two lanes.
        The 860 um between the pairs holds ``pix_in``, the window and both
        selectors beside the pixel pins.
    * - centre
-     - 700 to about 1,115
+     - 726 to 1,245
      - engine gather stage, ``pass_ctrl``, ``mbist_ctrl``, ring node and TAP,
        with the south pins along this stretch
    * - table block
-     - about 1,115 to 2,840
+     - 1,245 to 2,947
      - four macro columns 12 um apart (1,702.56 um). Two pair-rows, one flush
        north and one flush south, each an R0 row over an MX row facing a
        90 um channel that holds eight cost lanes. The engine's columns and
        line buffers fill the band of about 990 um between the pair-rows.
    * - east strip
-     - about 2,840 to 2,940
+     - 2,947 to 3,047
      - ``cost_out``, a register bank at each channel's east mouth and the FIFO
        in the middle beside the cost pins
 
@@ -796,47 +796,182 @@ Power
 
 Supply is 1.2 V on VDD and VSS. The chip's trunks land on five TopMetal2 taps
 per rail, each tap a VDD and a VSS landing side by side. These landings are
-the block's power pins and the sources for the drop analysis.
+the block's power pins and the sources for the drop analysis. They sit at
+multiples of W/6 = 511.28 um of the frozen die width (13 strap steps of
+39.33 um), so every landing meets the strap pattern at the same point.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - taps at x (W = die width)
-     - at W = 2,980 um
+     - at W = 3,067.68 um
    * - north
      - W/6, W/2, 5W/6
-     - 497, 1,490, 2,483 um
+     - 511.3, 1,533.8, 2,556.4 um
    * - south
      - W/3, 2W/3
-     - 993, 1,987 um
+     - 1,022.6, 2,045.1 um
 
-The grid uses Metal5, TopMetal1 and TopMetal2, and signals stay on Metal1 to
-Metal5.
+Signals stay on Metal1 to Metal5. The grid is built as follows.
 
-- Metal1 follow-pin rails, tied by via stacks to vertical TopMetal1 straps.
-- An 8 um TopMetal1 strap under each landing, running the full height of the
-  die. Within 100 um of its landing it drops no stack to the rails, because
-  there it stands a few millivolts above the straps beside it, and a rail
-  tied to both carried 94% of the Metal1 DC limit at 1.25 times the cost-pass
-  power.
-- Horizontal TopMetal2 straps, and a TopMetal1 and TopMetal2 core ring that
-  carries the taps.
-- Horizontal Metal5 straps over every macro, crossing its Metal4 ``VDD!``,
-  ``VDDARRAY!`` and ``VSS!`` pins and tied up to TopMetal1.
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - layer
+     - width
+     - pitch per net
+     - joins
+   * - follow-pin rails
+     - Metal1
+     - 0.44 um
+     - 7.56 um (every row edge)
+     - cell supply pins
+   * - straps
+     - TopMetal1
+     - 4 um
+     - 78.66 um (VDD and VSS 39.33 um apart)
+     - a stack to every rail they cross (10 cuts on each of Via1 to Via4,
+       4 TopVia1 cuts)
+   * - tap straps
+     - TopMetal1
+     - 12 um
+     - one VDD and one VSS strap under each landing, the full die height
+     - the landing, the ring and every TopMetal2 strap (4 x 6 TopVia2 cuts),
+       the macros' Metal5 straps, no rail
+   * - straps
+     - TopMetal2
+     - 8 um
+     - 75.6 um
+     - TopMetal1 straps (2 x 2 cuts) and tap straps
+   * - core ring
+     - TopMetal1 and TopMetal2
+     - 4 um
+     - one ring
+     - straps of both layers
+   * - macro straps
+     - Metal5
+     - 2 um
+     - 20 um, over the macros only
+     - the macros' Metal4 pins and TopMetal1
+   * - landings
+     - TopMetal2
+     - 12 x 9.18 um
+     - five per net
+     - the tap strap, through 4 x 6 TopVia2 cuts
+
+The drop solver finds every shape of both nets connected, so every rail
+piece between macros holds a stack of its net.
 
 Static drop must stay within 2% of 1.2 V per rail, and current density within
 70% of the DC limit, at 1.25 times the peak power. Both scale linearly with
 current, so at a workload's own power the limits are 1.6% (19.2 mV) and 56%.
 The cost pass reads sixteen table macros a cycle, while a rebuild writes all
 sixteen every cycle and reads and clears the histograms with the engine
-running, so the rebuild may draw more. We measure both from sustained
-testbench runs (``+test=workload`` and ``+test=rebuild_loop``). Drop is held
-to 1.6% at each run's own power. Current density is checked at 1.25 times the
-larger of the two powers against 70%, and the smaller run's currents are
-scaled up to that power as well. Via limits are taken per cut. The limits apply from the tap landings
-inward, and the chip's own drop up to the landings adds to them. The current
-at each tap is reported for the chip owner.
+running. The requirements take the cost pass as the peak, but the rebuild
+draws more (169.2 against 147.8 mW, 141 against 123 mA per rail, run r12). We
+measure both from sustained testbench runs (``+test=workload`` and
+``+test=rebuild_loop``). Drop is held to 1.6% at each run's own power.
+Current density is checked at 1.25 times the larger of the two powers against
+70%, and the smaller run's currents are scaled up to that power as well. Via
+limits are taken per cut. The block keeps its own drop at 1.0% of 1.2 V at
+its own power, so that at least 0.6% is left for the chip's drop up to the
+landings. The current at each tap is reported for the chip owner.
+
+Power grid
+~~~~~~~~~~
+
+The grid is sized by the static drop, not by the rails. We derive it from
+the drop solver's segment currents of the cost pass and the rebuild, scaled
+to 1.25 times the rebuild power (``make grid-currents``, runs r12 and r13).
+
+Rails and stacks. The standard cells draw at most 0.49 uA per um of row at
+that power, taken over windows of one strap pitch by four rows. The zone
+means are 0.05 uA/um in the engine, 0.06 in the centre, 0.09 in the window
+and 0.16 in the cost channels. A rail feeds the rows on both sides of it,
+and a stack every 78.66 um feeds 78.66 um of rail, so a stack carries about
+2 x 0.49 x 78.66 = 77 uA and the rail beside it half of that, 9% of the
+rail's DC limit of 0.44 mA. If the load of a window sat on the two rows of
+one rail and on one side of a stack, the rail beside the stack would carry
+4 x 0.49 x 78.66 = 154 uA, 35% of its limit. The solver's stacks read up to
+75 uA in the engine and 150 uA at the edges of the table bands, where rails
+end at a macro and a stack feeds one side alone. Metal5 is left to signals
+outside the macros. A finer TopMetal1 pitch is not needed for the rails, and
+a coarser one would raise the drop first (the TopMetal1 mesh is about a third
+of it).
+
+Solver loops. The solver also reports rail pieces a few microns long under
+a flop that carry 0.2 to 0.33 mA while the rail on either side carries a few
+microamps. At their nodes the listed currents do not balance: the current
+enters and leaves through the links from the cell's terminal node to the
+rail, which the solver's file does not list. No source lies in such a loop,
+so a real network carries no current around it. The 74.5% of release 1.0,
+and the 94% that once led to removing stacks near the landings, were such
+loops. Our current density check still judges every reported piece, loops
+included. Their size follows the grid (36.6% at most with this grid) but no
+rule of ours bounds it.
+
+Tap feed. The south taps each serve a quarter of the die and carry 30.6 mA
+during a rebuild, the north ones 26.0 to 27.6 mA. With eight TopVia2 cuts of
+2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
+4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.6 mA), and the same array joins
+the tap strap to the ring and to every TopMetal2 strap it crosses. The first
+TopMetal2 strap lies 18.9 um inside the core edge, 41 um from the die edge.
+The tap straps are 12 um wide, which leaves 3.7 um to the straps beside them
+and matches the landing's six columns of cuts. TopMetal2 straps of 8 um halve
+the east-west resistance of the mesh (0.14 ohm per square against 0.27).
+The tap straps drop no stacks, so they block no Metal2 to Metal5 tracks.
+
+The macros draw 50 to 61 mA of each rail. Each is crossed by nine or ten of
+its Metal5 straps and five or six TopMetal1 straps, and the densest macro
+strap carries 18% of its limit (run r12).
+
+A first-order estimate of the budget, for the worst point in the middle band
+of the die at the rebuild's own current:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - drop (mV)
+   * - landing array
+     - 2.8
+   * - tap strap and its arrays into the TopMetal2 straps
+     - 3 to 4
+   * - TopMetal1 mesh, north to south
+     - about 5
+   * - spreading along the ring and the TopMetal2 straps
+     - about 1.5
+   * - stack and rail
+     - about 1
+
+The solver gives 11.4 mV (0.95%) for the whole, since the TopMetal2 straps
+share the north-south current with the TopMetal1 mesh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid (run r12)
+     - drop, cost pass
+     - drop, rebuild
+     - worst Metal1 piece
+     - worst TopVia2
+   * - release 1.0
+     - 1.56%
+     - 1.56%
+     - 74.5% (loop)
+     - 49.8%
+   * - landing array only
+     - 1.26%
+     - not run
+     - not judged
+     - not judged
+   * - this grid
+     - 0.91%
+     - 0.95%
+     - 36.6% (loop)
+     - 17.3%
 
 Idle standard-cell power, with ``clk`` and ``ring_clk`` running, must be at
 most 15% of the cost pass's standard-cell power, measured from testbench
