@@ -299,7 +299,7 @@ last changed this table; runs/ holds the layout figures.
        die at 13 to 16 mV at 145 mA, which holds 1.6% only to first order.
      - minor
      - The specification gives the budget by part. The grid is kept: the
-       solver reads 0.95% during a rebuild, and TopMetal1 straps wider than
+       solver reads 0.87% during a rebuild (r13), and TopMetal1 straps wider than
        4 um would widen every rail stack beneath them.
      - run r13 (drop of both power runs)
      - budget stated, drop measured
@@ -310,7 +310,7 @@ last changed this table; runs/ holds the layout figures.
      - minor
      - The specification states the full-height tap strap, its 4 x 6 arrays
        into the ring and every TopMetal2 strap, and sizes the landing for the
-       south taps' measured 30.6 mA.
+       south taps' measured 30.5 mA.
      - ``make`` tap currents on run r13
      - stated, tap currents measured
    * - G3
@@ -329,8 +329,8 @@ last changed this table; runs/ holds the layout figures.
        them, and no grid rule bounds them. They read 74.5% in release 1.0.
      - serious
      - The check still judges them, so that no real rail current is missed.
-       The grid lowered the worst loop to 36.6%. The weakness is listed in
-       the README.
+       With the new grid the worst Metal1 piece reads 39.9% (r13). The
+       weakness is listed in the README.
      - own current density check on run r13
      - open as a weakness, passes on r13
    * - G5

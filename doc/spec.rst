@@ -885,17 +885,19 @@ Power grid
 The grid is sized by the static drop, not by the rails. We derive it from
 the drop solver's segment currents of the cost pass and the rebuild, scaled
 to 1.25 times the rebuild power (``make grid-currents``, runs r12 and r13).
+Figures below are those of r13 unless they name r12.
 
 Rails and stacks. The standard cells draw at most 0.49 uA per um of row at
 that power, taken over windows of one strap pitch by four rows. The zone
-means are 0.05 uA/um in the engine, 0.06 in the centre, 0.09 in the window
-and 0.16 in the cost channels. A rail feeds the rows on both sides of it,
+means are 0.04 uA/um in the engine during the cost pass and 0.11 during a
+rebuild, 0.06 and 0.10 in the centre, 0.09 in the window and 0.15 in the
+cost channels, where the cost pass is the larger. A rail feeds the rows on both sides of it,
 and a stack every 78.66 um feeds 78.66 um of rail, so a stack carries about
 2 x 0.49 x 78.66 = 77 uA and the rail beside it half of that, 9% of the
 rail's DC limit of 0.44 mA. If the load of a window sat on the two rows of
 one rail and on one side of a stack, the rail beside the stack would carry
 4 x 0.49 x 78.66 = 154 uA, 35% of its limit. The solver's stacks read up to
-75 uA in the engine and 150 uA at the edges of the table bands, where rails
+78 uA in the engine and 139 uA at the edges of the table bands, where rails
 end at a macro and a stack feeds one side alone. Metal5 is left to signals
 outside the macros. A finer TopMetal1 pitch is not needed for the rails, and
 a coarser one would raise the drop first (the TopMetal1 mesh is about a third
@@ -909,13 +911,13 @@ rail, which the solver's file does not list. No source lies in such a loop,
 so a real network carries no current around it. The 74.5% of release 1.0,
 and the 94% that once led to removing stacks near the landings, were such
 loops. Our current density check still judges every reported piece, loops
-included. Their size follows the grid (36.6% at most with this grid) but no
-rule of ours bounds it.
+included. Their size follows the grid (at most 39.9% on r13) but no rule of
+ours bounds it.
 
-Tap feed. The south taps each serve a quarter of the die and carry 30.6 mA
-during a rebuild, the north ones 26.0 to 27.6 mA. With eight TopVia2 cuts of
+Tap feed. The south taps each serve a quarter of the die and carry 29.0 to
+30.5 mA during a rebuild, the north ones 25.8 to 28.3 mA. With eight TopVia2 cuts of
 2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
-4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.6 mA), and the same array joins
+4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.5 mA), and the same array joins
 the tap strap to the ring and to every TopMetal2 strap it crosses. The first
 TopMetal2 strap lies 18.9 um inside the core edge, 41 um from the die edge.
 The tap straps are 12 um wide, which leaves 3.7 um to the straps beside them
@@ -924,8 +926,9 @@ the east-west resistance of the mesh (0.14 ohm per square against 0.27).
 The tap straps drop no stacks, so they block no Metal2 to Metal5 tracks.
 
 The macros draw 50 to 61 mA of each rail. Each is crossed by nine or ten of
-its Metal5 straps and five or six TopMetal1 straps, and the densest macro
-strap carries 18% of its limit (run r12).
+its Metal5 straps and five or six TopMetal1 straps. The densest macro strap
+carries 34% of its limit, where the straps of a south table macro meet a tap
+strap through 13 TopVia1 cuts.
 
 A first-order estimate of the budget, for the worst point in the middle band
 of the die at the rebuild's own current:
@@ -946,13 +949,13 @@ of the die at the rebuild's own current:
    * - stack and rail
      - about 1
 
-The solver gives 11.4 mV (0.95%) for the whole, since the TopMetal2 straps
+The solver gives 10.5 mV (0.87%) for the whole, since the TopMetal2 straps
 share the north-south current with the TopMetal1 mesh.
 
 .. list-table::
    :header-rows: 1
 
-   * - grid (run r12)
+   * - grid (runs r12 and r13)
      - drop, cost pass
      - drop, rebuild
      - worst Metal1 piece
@@ -967,11 +970,11 @@ share the north-south current with the TopMetal1 mesh.
      - not run
      - not judged
      - not judged
-   * - this grid
-     - 0.91%
-     - 0.95%
-     - 36.6% (loop)
-     - 17.3%
+   * - this grid (r13)
+     - 0.87%
+     - 0.87%
+     - 39.9%
+     - 17.7%
 
 Idle standard-cell power, with ``clk`` and ``ring_clk`` running, must be at
 most 15% of the cost pass's standard-cell power, measured from testbench

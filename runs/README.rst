@@ -10,8 +10,8 @@ overflow in tracks. Area is standard-cell area without fill.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of the release layout (r11), written by the sign-off command
-itself with ``--record``. The record check of every later sign-off compares its figures
+``signoff.csv`` holds the main figures of the release layout (r13 and r14), written by the sign-off
+command itself with ``--record``. The record check of every later sign-off compares its figures
 with that row.
 
 Records
@@ -31,3 +31,8 @@ Records
   COLUMNS runs of mutant 113.
 - ``r11_release.rst``: release 1.0, the port buffers fixed at their pins, the views from the LEF's via
   resistances, and the two release runs of the r10 layout before it.
+- ``r12_grid.rst``: where the rail currents and the drop of release 1.0 came from, and the grids
+  tried.
+- ``r13_grid_signoff.rst``: the layout of the new grid, its recorded sign-off figures, flow against
+  sign-off timing, and the supply before and after.
+- ``r14_release.rst``: release 1.1, the release run and the whole sign-off of ``make signoff``.
