@@ -838,13 +838,13 @@ Signals stay on Metal1 to Metal5. The grid is built as follows.
      - TopMetal1
      - 12 um
      - one VDD and one VSS strap under each landing, the full die height
-     - the landing, the ring and every TopMetal2 strap (4 x 6 TopVia2 cuts),
-       the macros' Metal5 straps, no rail
+     - the landing, the ring (2 x 6 TopVia2 cuts), every TopMetal2 strap
+       (4 x 6 cuts) and the macros' Metal5 straps, no rail
    * - straps
      - TopMetal2
      - 8 um
      - 75.6 um
-     - TopMetal1 straps (2 x 2 cuts) and tap straps
+     - TopMetal1 straps (4 x 2 cuts) and tap straps
    * - core ring
      - TopMetal1 and TopMetal2
      - 4 um
@@ -891,8 +891,9 @@ Rails and stacks. The standard cells draw at most 0.49 uA per um of row at
 that power, taken over windows of one strap pitch by four rows. The zone
 means are 0.04 uA/um in the engine during the cost pass and 0.11 during a
 rebuild, 0.06 and 0.10 in the centre, 0.09 in the window and 0.15 in the
-cost channels, where the cost pass is the larger. A rail feeds the rows on both sides of it,
-and a stack every 78.66 um feeds 78.66 um of rail, so a stack carries about
+cost channels, where the cost pass is the larger. A rail feeds the rows on
+both sides of it, and a stack every 78.66 um feeds 78.66 um of rail, so a
+stack carries about
 2 x 0.49 x 78.66 = 77 uA and the rail beside it half of that, 9% of the
 rail's DC limit of 0.44 mA. If the load of a window sat on the two rows of
 one rail and on one side of a stack, the rail beside the stack would carry
@@ -908,18 +909,18 @@ a flop that carry 0.2 to 0.33 mA while the rail on either side carries a few
 microamps. At their nodes the listed currents do not balance: the current
 enters and leaves through the links from the cell's terminal node to the
 rail, which the solver's file does not list. No source lies in such a loop,
-so a real network carries no current around it. The 74.5% of release 1.0,
-and the 94% that once led to removing stacks near the landings, were such
-loops. Our current density check still judges every reported piece, loops
+so a real network carries no current around it. The 74.5% of release 1.0
+was such a loop. The 94% that once led to removing stacks near the landings
+was not traced this way, and may have been one too. Our current density check still judges every reported piece, loops
 included. Their size follows the grid (at most 39.9% on r13) but no rule of
 ours bounds it.
 
 Tap feed. The south taps each serve a quarter of the die and carry 29.0 to
-30.5 mA during a rebuild, the north ones 25.8 to 28.3 mA. With eight TopVia2 cuts of
-2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
+30.5 mA during a rebuild, the north ones 25.8 to 28.3 mA. With eight TopVia2
+cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
 4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.5 mA), and the same array joins
-the tap strap to the ring and to every TopMetal2 strap it crosses. The first
-TopMetal2 strap lies 18.9 um inside the core edge, 41 um from the die edge.
+the tap strap to every TopMetal2 strap it crosses. The nearest TopMetal2 strap
+of each net lies 41 or 79 um from the die edge, with the ring between.
 The tap straps are 12 um wide, which leaves 3.7 um to the straps beside them
 and matches the landing's six columns of cuts. TopMetal2 straps of 8 um halve
 the east-west resistance of the mesh (0.14 ohm per square against 0.27).
