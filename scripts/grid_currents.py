@@ -51,7 +51,7 @@ def read_layout(path):
                     name, master, x, y, _ = match.groups()
                     name = name.replace("\\", "")
                     if master.startswith("RM_IHPSG13"):
-                        macros[name] = (int(x) / dbu, int(y) / dbu)
+                        macros[name] = (master, int(x) / dbu, int(y) / dbu)
                     else:
                         cells[name] = (int(x) / dbu, int(y) / dbu)
     if dbu is None or not cells or not macros or not rows:
@@ -63,9 +63,9 @@ def zones(macros, macro_size):
     """Zone boxes in um from the macro placement, as the floorplan draws them."""
     def box(pattern):
         xs, ys = [], []
-        for name, (x, y) in macros.items():
+        for name, (master, x, y) in macros.items():
             if re.match(pattern, name):
-                width, height = macro_size[name]
+                width, height = macro_size[master]
                 xs += [x, x + width]
                 ys += [y, y + height]
         if not xs:
@@ -87,9 +87,8 @@ def zones(macros, macro_size):
     }
 
 
-def macro_sizes(lef_paths, macros):
+def macro_sizes(lef_paths):
     sizes = {}
-    by_master = {}
     for path in lef_paths:
         master = None
         with open(path) as handle:
@@ -99,8 +98,8 @@ def macro_sizes(lef_paths, macros):
                     master = match.group(1)
                 match = re.match(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
                 if match and master:
-                    by_master[master] = (float(match.group(1)), float(match.group(2)))
-    return by_master
+                    sizes[master] = (float(match.group(1)), float(match.group(2)))
+    return sizes
 
 
 # SOLVER OUTPUT
@@ -281,12 +280,11 @@ def main():
 
     try:
         dbu, cells, macros, _ = read_layout(arguments.layout)
-        sizes = macro_sizes(arguments.macro_lef, macros)
-        with open(arguments.layout) as handle:
-            text = handle.read()
-        masters = dict((name.replace("\\", ""), master) for name, master in
-                       re.findall(r"^\s*-\s+(\S+)\s+(RM_IHPSG13\S+)", text, re.M))
-        boxes = zones(macros, {name: sizes[master] for name, master in masters.items()})
+        sizes = macro_sizes(arguments.macro_lef)
+        missing = {master for master, _, _ in macros.values()} - set(sizes)
+        if missing:
+            raise ReadError(f"no LEF size for {', '.join(sorted(missing))}")
+        boxes = zones(macros, sizes)
         powers = {run: read_power(run) for run in arguments.runs}
         largest = max(powers.values())
         for run in arguments.runs:
