@@ -5,13 +5,13 @@ Elko-MIC is handed to the chip as one hard block, ``elko_mic``, placed as a
 macro in IHP SG13G2. It runs on a 1.2 V supply, with three asynchronous
 clocks, three resets, memory BIST through its own TAP and eight scan chains.
 These notes give what the chip team needs to place, feed, clock, test and time
-it. Their figures come from run r11, the release run of release 1.0 (commit
-``7c920d4``, runs/r11_release.rst), unless a figure names another run.
+it. Their figures come from run r14, the release run of release 1.1 (commit
+``8ccd9c8``, runs/r14_release.rst), unless a figure names another run.
 
 .. image:: figures/layout_units.png
    :width: 100%
 
-The picture is the routed layout of run r11 (``make pictures``),
+The picture is the routed layout of run r14 (``make pictures``),
 with signal and supply wiring hidden. Cells of the engine are drawn in yellow,
 those of the input, window and selector units in cyan, and those of the
 sequencer, BIST, ring and TAP in magenta.
@@ -32,7 +32,7 @@ Views
    * - ``elko_mic.gds``
      - ``make gds``
      - The kit's DRC deck (density rules aside) and LVS, with the SRAM
-       macros as black boxes, in the whole sign-off of r11.
+       macros as black boxes, in the whole sign-off of r14.
    * - ``elko_mic.lef``
      - ``make views``
      - The routed DEF, whose die area and 385 pins it repeats on the same
@@ -45,7 +45,7 @@ Views
    * - ``elko_mic.v``
      - ``make views``
      - The RTL, by the equivalence proof of the final netlist (``make
-       equiv``), and the testbench in gate simulation in the sign-off of r11.
+       equiv``), and the testbench in gate simulation in the sign-off of r14.
        The scan chains are checked by a shift simulation (``make
        scan-check``).
    * - ``elko_mic.spef``, ``elko_mic_slow.spef``, ``elko_mic_typ.spef``,
@@ -58,7 +58,7 @@ Views
    * - ``elko_mic_func.sdc``, ``elko_mic_bist.sdc``, ``elko_mic_shift.sdc``
      - ``make views``
      - Sign-off's constraint checks (sdc, constrained, exceptions) on the
-       constraints they are written from, in r11.
+       constraints they are written from, in r14.
 
 Each corner's Liberty is written in a session of its own, from function-mode
 constraints that set no driving cell and no load, and from that corner's
@@ -127,11 +127,11 @@ Supply
 ------
 
 VDD and VSS are fed at five taps per rail, three on the north edge and two on
-the south edge. Each tap is a VDD and a VSS landing side by side, 8 um wide and
+the south edge. Each tap is a VDD and a VSS landing side by side, 12 um wide and
 9.18 um deep on TopMetal2, at the die edge. The landings are the block's power
 pins, and the TopMetal2 trunks of the chip must land on all ten of them. Each
-landing sits on an 8 um TopMetal1 strap that runs the full height of the
-block.
+landing sits on a 12 um TopMetal1 strap that runs the full height of the
+block, joined to it by 24 TopVia2 cuts.
 
 .. list-table::
    :header-rows: 1
@@ -145,36 +145,36 @@ block.
    * - N1
      - north
      - W/6 = 511.28
-     - 501.28 to 509.28
-     - 513.28 to 521.28
+     - 497.28 to 509.28
+     - 513.28 to 525.28
      - 2,035.80 to 2,044.98
    * - S1
      - south
      - W/3 = 1,022.56
-     - 1,012.56 to 1,020.56
-     - 1,024.56 to 1,032.56
+     - 1,008.56 to 1,020.56
+     - 1,024.56 to 1,036.56
      - 0 to 9.18
    * - N2
      - north
      - W/2 = 1,533.84
-     - 1,523.84 to 1,531.84
-     - 1,535.84 to 1,543.84
+     - 1,519.84 to 1,531.84
+     - 1,535.84 to 1,547.84
      - 2,035.80 to 2,044.98
    * - S2
      - south
      - 2W/3 = 2,045.12
-     - 2,035.12 to 2,043.12
-     - 2,047.12 to 2,055.12
+     - 2,031.12 to 2,043.12
+     - 2,047.12 to 2,059.12
      - 0 to 9.18
    * - N3
      - north
      - 5W/6 = 2,556.40
-     - 2,546.40 to 2,554.40
-     - 2,558.40 to 2,566.40
+     - 2,542.40 to 2,554.40
+     - 2,558.40 to 2,570.40
      - 2,035.80 to 2,044.98
 
 The current at each tap during a sustained rebuild, the larger of the two
-workloads, is as follows (run r11, tap current report).
+workloads, is as follows (run r14, tap current report).
 
 .. list-table::
    :header-rows: 1
@@ -183,27 +183,29 @@ workloads, is as follows (run r11, tap current report).
      - VDD (mA)
      - VSS (mA)
    * - N1
-     - 28.02
-     - 27.73
+     - 28.15
+     - 28.29
    * - N2
-     - 27.52
-     - 27.64
+     - 27.27
+     - 26.82
    * - N3
-     - 26.67
-     - 26.81
+     - 26.05
+     - 25.75
    * - S1
-     - 29.49
-     - 29.57
+     - 29.02
+     - 29.87
    * - S2
-     - 29.43
-     - 29.38
+     - 30.54
+     - 30.30
    * - sum
-     - 141.13
-     - 141.13
+     - 141.03
+     - 141.03
 
 The block's own static drop, from the landings inward, is the figure the chip
-must add to the drop of its trunks up to the landings. The specification
-allows the block 1.6% (19.2 mV) per rail at a workload's own power.
+must add to the drop of its trunks up to the landings. The requirements share
+one limit of 1.6% (19.2 mV) per rail at a workload's own power between the
+levels. The block keeps 1.0% for itself and leaves at least 0.6% (7.2 mV) to
+the chip up to the landings.
 
 .. list-table::
    :header-rows: 1
@@ -215,25 +217,25 @@ allows the block 1.6% (19.2 mV) per rail at a workload's own power.
      - run
    * - sustained cost pass
      - 147.8 mW
-     - 1.56%
-     - 1.53%
-     - r11, whole sign-off
+     - 0.87%
+     - 0.82%
+     - r14, whole sign-off
    * - sustained rebuild
-     - 169.4 mW
-     - 1.56%
-     - 1.51%
-     - r11, rebuild power run
+     - 169.2 mW
+     - 0.87%
+     - 0.85%
+     - r14, rebuild power run
    * - idle, ``clk`` and ``ring_clk`` running
-     - 2.88 mW
+     - 2.70 mW
      - not run
      - not run
-     - r11, idle power run
+     - r14, idle power run
 
 Power is that of the final netlist with its parasitics, from testbench
-activity. At 1.25 times the rebuild power, current density exceeds the
-specification's 70% of the DC limit on a Metal1 follow-pin rail in the
-engine's count lines, at 74.5% (r11). TopVia2 reads 49.8%. This is open in
-the block.
+activity. At 1.25 times the rebuild power, current density reads at most
+39.9% of the DC limit, on a Metal1 follow-pin rail, against the
+specification's 70%. TopMetal2 and TopVia2 read 11.0% and 17.7% at the
+landings (r14).
 
 
 Clocks and resets
@@ -263,7 +265,10 @@ running in idle, and ``jtag_tck`` is normally stopped. Setup uncertainty is
 The port budgets of ``clk`` count from the mean clock arrival at the block's
 registers, so the chip's registers that talk to these ports should be clocked
 at that arrival. The views check times the budgets from one register near the
-mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r11).
+mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r14).
+In release 1.0 these arrivals were read before the parasitics were loaded,
+which put the fast corner's reference on an SRAM clock pin (see Timing
+model).
 
 .. list-table::
    :header-rows: 1
@@ -272,14 +277,14 @@ mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r11).
      - early arrival (ns)
      - late arrival (ns)
    * - slow
-     - 1.907
-     - 2.108
+     - 2.002
+     - 2.213
    * - typical
-     - 1.246
-     - 1.378
+     - 1.277
+     - 1.411
    * - fast
-     - 0.723
-     - 0.799
+     - 0.857
+     - 0.947
 
 The Liberty views also carry the minimum and maximum clock tree paths of each
 clock pin. A chip register clocked earlier than the mean arrival takes from
@@ -356,7 +361,7 @@ of which mixes clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - 75
 
-The lengths are those of the layout of run r11 (``make``,
+The lengths are those of the layout of run r14 (``make``,
 ``scan_chains.txt`` in the build folder), 23,248 flops in all. To shift,
 ``scan_mode`` and ``scan_en`` are held at 1 and the three resets at 1
 (inactive), and all three clocks run at up to 10 MHz. ``scan_mode`` at 1
@@ -365,7 +370,7 @@ by ``scan_en``.
 Chain 7 begins with the TAP's falling-edge flops, so ``scan_in[7]`` is taken on
 the falling edge of ``jtag_tck``. In function ``scan_mode`` and ``scan_en``
 must be 0. No test patterns come with the block. The chains were shifted with
-alternating and random patterns in simulation of the final netlist (r11,
+alternating and random patterns in simulation of the final netlist (r14,
 ``make scan-check``).
 
 TAP
@@ -496,9 +501,9 @@ and late.
 
 Each reset must reach the flops it resets within one period of its own clock,
 counted without clock latency, and has no hold check. In the flat timing of
-the views check (run r11) this leaves the chip's own reset path 6.40 ns of
-the 7.692 ns for ``rst_n`` at the slow corner, 49.57 ns for ``ring_rst_n``
-and 98.24 ns for ``jtag_trst_n``.
+the views check (run r14) this leaves the chip's own reset path 4.85 ns of
+the 7.692 ns for ``rst_n`` at the slow corner, 49.58 ns for ``ring_rst_n``
+and 96.46 ns for ``jtag_trst_n``.
 
 
 Timing model
@@ -516,7 +521,7 @@ at the chip, or more than 50 ps worse. A kept bad case, two arcs of the model
 moved by 30 ps, makes it fail on those two beside any miss of the layout
 itself.
 
-On the release layout (run r11) the check passes. The table gives, for each
+On the release layout (run r14) the check passes. The table gives, for each
 corner and check, the largest difference in each direction, model slack minus
 flat slack.
 
@@ -529,20 +534,32 @@ flat slack.
      - hold, better (ps)
      - hold, worse (ps)
    * - slow
-     - +8.7 (``jtag_tdi``)
-     - -11.2 (``scan_out[7]``)
-     - +8.8 (``scan_out[7]``)
-     - -31.7 (``pix_valid``)
+     - +10.6 (``jtag_tms``)
+     - -13.7 (``scan_out[7]``)
+     - +11.1 (``jtag_tdo``)
+     - -41.5 (``pix_valid``)
    * - typical
-     - +6.6 (``jtag_tms``)
-     - -7.9 (``jtag_tdo``)
-     - +6.9 (``jtag_tdo``)
-     - -20.2 (``pix_valid``)
+     - +8.5 (``jtag_tdi``)
+     - -10.0 (``jtag_tdo``)
+     - +8.7 (``jtag_tdo``)
+     - -28.4 (``pix_valid``)
    * - fast
-     - +5.3 (``scan_in[7]``)
-     - -6.3 (``jtag_tdo``)
-     - +5.5 (``jtag_tdo``)
-     - -17.5 (``jtag_tms``)
+     - +7.0 (``scan_in[7]``)
+     - -8.2 (``jtag_tdo``)
+     - +7.2 (``jtag_tdo``)
+     - -21.3 (``jtag_tms``)
+
+Both timings read the SPEF before the constraints. Each port budget counts
+from the register nearest the mean clock arrival (see Port timing), and that
+register is picked from the arrivals the timer holds when the constraints are
+read. In release 1.0 the check read the constraints first, so the pick was
+made without wires. At the fast corner it fell on the clock pin of an SRAM
+macro (``u_hist[3].u_lane.u_ram.u_macro/A_CLK``), which arrives 0.13 ns ahead
+of the mean once the wires are in. Every input budget then counted from that
+early point, and the flat hold of ``pix_data[10]`` read +0.012 ns where
+sign-off reads +0.143 ns. The model counted from the same pin, so the
+comparison itself was not affected. The views' mode SDC files, the flow's
+routed timing and its ECO now read the parasitics first as well.
 
 The hold of single-bit inputs such as ``jtag_tms``, ``pix_valid`` and
 ``ring_in_valid`` reads worse through the model, because the model comes from
@@ -558,9 +575,9 @@ buffer at its pin.
 
 The model cannot hold the reset bounds, which ignore clock latency while the
 model's arcs count from the clock pin. Through the model the reset pins read
-better than flat timing by about their clock's insertion delay, 1.97 ns for
-``rst_n``, 0.64 ns for ``ring_rst_n`` and 0.72 ns for ``jtag_trst_n`` at the
-slow corner (r11). The chip should time its reset paths to the pins against
+better than flat timing by about their clock's insertion delay, 2.02 ns for
+``rst_n``, 0.70 ns for ``ring_rst_n`` and 0.50 ns for ``jtag_trst_n`` at the
+slow corner (r14). The chip should time its reset paths to the pins against
 the allowances under Port timing instead.
 
 
@@ -568,11 +585,10 @@ Interconnect corners
 --------------------
 
 The platform's RC script gives Via1 to Via4 2 ohm a cut, while the kit's
-technology LEF and sign-off give 20 ohm. The flow's own timing and its repairs
-use the platform's figure. The views and the hand-off SPEF come from a second
-extraction of the routed layout with the LEF's figures (``flow/extract.tcl``),
-which brings the net resistance to within 0.5% of sign-off's extraction
-(26.5 against 26.6 Mohm summed over all nets of r10).
+technology LEF and sign-off give 20 ohm. Every stage of the flow sets the
+LEF's figures after the platform's script, so its repairs, its routed timing
+and its extraction take them. The hand-off SPEF is the flow's own extraction
+of the routed layout.
 
 Each corner scales that extraction by the kit's own interconnect spread. The
 kit's minimum and maximum OpenRCX rule sets give 0.881 and 1.114 times the
@@ -581,7 +597,7 @@ times the resistance (``make rc-spread`` on r10). The slow files therefore
 carry 1.114 and 1.110 in their units, and the fast files 0.881 and 0.890.
 Sign-off scales the capacitance alone, by 1.12 and 0.88.
 
-Worst function-mode slack of the release layout (run r11):
+Worst function-mode slack of the release layout (run r14):
 
 .. list-table::
    :header-rows: 1
@@ -591,23 +607,26 @@ Worst function-mode slack of the release layout (run r11):
      - setup, slow (ns)
      - hold, fast (ns)
    * - flow, after routing
-     - platform's via resistance, nominal RC
-     - +0.440
-     - +0.034
+     - LEF's via resistance, nominal RC
+     - +0.131
+     - +0.124
    * - flat timing of the views check
      - LEF's via resistance, scaled as above
-     - +0.406
-     - +0.012
+     - +0.013
+     - +0.117
    * - sign-off
      - sign-off's own extraction
-     - +0.385
-     - +0.092
+     - +0.076
+     - +0.122
 
-The hold figure of the views check is lower than sign-off's. Its fast files
-also scale the resistance down by 11%, which sign-off does not, and we have
-not traced the rest of the difference. The chip has no margin to take from
-the block at either end of the spread, and must meet the port budgets as
-stated.
+The flow reads setup 55 ps better than sign-off, because it times nominal
+parasitics at the slow corner, and it repairs to a margin of 0.05 ns to cover
+that. The views' slow files scale the resistance as well, and read setup
+63 ps below sign-off on ``cost_ready``. At the fast corner the views' flat
+hold is 5 ps below sign-off's, of which 7 ps come from the fast files'
+resistance scaling and 3 ps the other way from the two extractions (measured
+on the release 1.0 layout). The chip has no margin to take from the block at
+either end of the spread, and must meet the port budgets as stated.
 
 The kit's nominal rule set does not agree with the flow's nominal rules. On
 r10 it gives 2.7 times the net capacitance (4,120 pF against 1,522 pF, about
@@ -619,8 +638,6 @@ here only for their spread about their own nominal.
 Not included and open
 ---------------------
 
-- Current density exceeds 70% of the DC limit on one Metal1 follow-pin rail
-  (74.5%, run r11).
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.
@@ -638,5 +655,4 @@ Not included and open
 - The timing model reads the reset bounds too well and the hold of
   single-bit inputs too pessimistically, as described under Timing model.
 - The views' parasitics scale one extraction by the kit's RC spread over the
-  whole layout, not per layer or per net, and at the fast corner their flat
-  timing reads hold lower than sign-off does (Interconnect corners).
+  whole layout, not per layer or per net (Interconnect corners).

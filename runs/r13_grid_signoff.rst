@@ -83,14 +83,14 @@ Layout
 =======================================  ===============  ===============
 figure                                   release 1.0      r13
 =======================================  ===============  ===============
-cell area (sign-off)                     2,635,245 um2    2,654,010 um2
-wire length (sign-off)                   9,196,922 um     9,237,550 um
+cell area (sign-off)                     2,635,245 um2    2,654,014 um2
+wire length (sign-off)                   9,196,922 um     9,237,545 um
 global route, gcell edges over capacity  5                1
 router DRC after the ECO                 0                0
 kit DRC at the release rules             pass             pass
 =======================================  ===============  ===============
 
-The setup margin added repair cells (18,765 um2 of cell area). Global routing ended with one
+The setup margin added repair cells (18,769 um2 of cell area). Global routing ended with one
 gcell edge one track over its adjusted capacity, with free tracks.
 
 Not run

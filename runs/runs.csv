@@ -11,4 +11,5 @@ r09,5f6313d,COLUMNS 7 (RTL ba335fd after the engine review),whole sign-off stopp
 r10,d86d43c,COLUMNS 7 (RTL ba335fd),whole sign-off of the routed GDS,+0.260 (sign-off +0.095),0,+0.055 (sign-off +0.081),1 track on 1 gcell edge (free tracks),0,2652685 (sign-off)
 r11,7c920d4 (layout of 01cc6f9),COLUMNS 7 (RTL ba335fd),release: whole sign-off at the release bars,+0.440 (sign-off +0.385),0,+0.034 (sign-off +0.092),5 tracks on 5 gcell edges (free tracks),0,2635245 (sign-off)
 r12,754fb2f to 2448b8d (grid study),COLUMNS 7 (RTL ba335fd),routed and cost-pass power runs of four grids,+0.089 to +0.440,0,+0.034 to +0.125,1 to 29 gcell edges (free tracks),0,see record
-r13,d6b5716,COLUMNS 7 (RTL ba335fd),record sign-off of the figure checks; power runs; own power checks; DRC,+0.131 (sign-off +0.076),0,+0.124 (sign-off +0.122),1 track on 1 gcell edge (free tracks),0,2654010 (sign-off)
+r13,d6b5716,COLUMNS 7 (RTL ba335fd),record sign-off of the figure checks; power runs; own power checks; DRC,+0.131 (sign-off +0.076),0,+0.124 (sign-off +0.122),1 track on 1 gcell edge (free tracks),0,2654014 (sign-off)
+r14,8ccd9c8 (layout of d6b5716),COLUMNS 7 (RTL ba335fd),release: whole sign-off at the release bars,+0.131 (sign-off +0.076),0,+0.124 (sign-off +0.122),1 track on 1 gcell edge (free tracks),0,2654014 (sign-off)
