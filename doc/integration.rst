@@ -638,6 +638,8 @@ here only for their spread about their own nominal.
 Not included and open
 ---------------------
 
+- The kit's extra DRC rules, which a release run leaves out, were not run on
+  the layout of release 1.1.
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.
