@@ -554,72 +554,244 @@ The widths follow from the largest count of 65,535 per copy:
 A seven-tap sum of 24-bit words does not fit one 7.692 ns stage, so every
 filter adds the symmetric pairs first (w0 = w6, w1 = w5, w2 = w4), forms the
 weights by shifts and adds, and is split over at least two register stages.
-The line buffers (six rows of S and six rows of LJ, 3,456 and 2,112 flops)
-are register files with write enables, not shift registers. COLUMNS is the
-number of marginal bins a cycle in the marginal step, one ``mi_column``
-filter and log unit each. The engine accepts 3 to 7, and ring register
-COLUMNS reads the value that the block was built with.
+COLUMNS is the number of marginal bins a cycle in the marginal step, one
+``mi_column`` filter and log unit each. The engine accepts 3 to 7, and ring
+register COLUMNS reads the value that the block was built with.
 
 The block is built with COLUMNS = 7. The plan had six, but synthesis of the
 full design gave 101,401 cells without buffers and ties at six columns and
-103,689 at seven, which is nearer the planned 105,000. Because the schedule
-below no longer depends on COLUMNS, the extra column changes only the size of
-the marginal step. The testbench also
-runs the histogram, rebuild and workload cases at three and six columns.
+103,689 at seven, which is nearer the planned 105,000. The schedule below
+does not depend on COLUMNS, so the extra column changes only the size of the
+marginal step. The testbench also runs the histogram, rebuild and workload
+cases at three and six columns.
 
 Schedule and rebuild time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The memory ports set the schedule.
+The engine keeps C1 in the histogram macros between its two sweeps. The
+gather reads the copies one column of four bins at a time, filters them along
+l on the way, and writes C1 back into words that it has already read. The
+joint pass then reads C1 row by row, so the column filter of counts needs no
+line buffer, and the only line buffer left holds six rows of LJ. The eight
+histogram ports bound both sweeps, and the single ports of the table macros
+bound the table write.
 
-- Gather, 256 cycles. All eight histogram ports read, port A word 2t and
-  port B word 2t + 1 of every copy in cycle t, giving four bins of S a
-  cycle. 2,048 words over eight ports cannot take fewer cycles.
-- Marginal step. It needs the complete marginals, so it follows the gather,
-  with ceil(64 / COLUMNS) groups a sweep over both marginals (22 at
-  COLUMNS = 3). It runs while the joint pass fills its line buffers and ends
-  long before the first combine.
-- Joint pass, 512 cycles of reads. Port A of every copy reads one word a
-  cycle, giving two bins of S a cycle in row-major order. Port B writes zero
-  to each word one cycle after port A has read it (never in the same cycle),
-  so the copies are zero when the rebuild ends.
-- Table write, 512 cycles. Each table macro takes one word a cycle, and all
-  sixteen are written by one broadcast. Output row l needs LJ of row l + 3
-  and so S of row l + 6, so the first write follows the first joint read by
-  six rows (96 cycles) plus the pipeline. Zero rows after row 31 flush the
-  column filters. Neither these flush rows nor the rows before row 0 reach a
-  filter as data, whatever the line buffers hold from an earlier rebuild.
-  The S line buffer reads zero for rows before row 0, and the C3 filter takes
-  LJ of row 0 or row 31 in place of rows outside 0 to 31.
+Below, word a(l, p) = 16 l + p of each copy H0 to H3 holds bin (l, 2p) in
+its low half and bin (l, 2p + 1) in its high half. Cycles are counted from
+the engine's start pulse as cycle 0, and an address or write shown in cycle t
+is on the macro pins during t.
 
-The rebuild takes 256 + 96 + 512 cycles plus the engine's pipeline latency P,
-that is 864 + P cycles for every COLUMNS. P covers the read latency, the
-filter, log and combine stages and the TBL_STAGES broadcast registers. The
-engine's length from its start pulse to its done pulse is
-874 + 2 x LINE_DELAY + 4 x FILTER_DELAY + LOG_DELAY + 2 x HIST_STAGES + TBL_STAGES,
-which is 892 cycles at the top's settings (LINE_DELAY 1, FILTER_DELAY 3,
-LOG_DELAY 2, HIST_STAGES 0, TBL_STAGES 2), so P = 28 and REBUILD_CYCLES
-reads 893. The limit is 1.10 x (4096 / COLUMNS + 300) cycles, which is 1,831.9
-at COLUMNS = 3, 1,080.9 at COLUMNS = 6 and 973.7 at COLUMNS = 7.
+Gather
+^^^^^^
 
-Measured at the pins, the gap is 909 cycles. The testbench counts it from the
-rising edge that takes the pix_last beat of a histogram pass to the edge that
-takes the first beat of the next pass, which was requested during the rebuild
-and has pix_valid held high. The 16 cycles beside the 893 of REBUILD_CYCLES
-are the 10 cycles of drain before the rebuild, one idle cycle, the four-cycle
+The gather walks the quads q = 0 to 7 (bins 4q to 4q + 3) and, within a quad,
+the rows l = 0 to 31. Step s = 32 q + l reads all four copies of words
+a(l, 2q) and a(l, 2q + 1), which gives S of four bins. The 128 periods
+m = 0 to 127 take three cycles each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - cycle
+     - port A of H0 to H3
+     - port B of H0 to H3
+   * - 3m + 1
+     - read a(l, 2q) of step 2m
+     - read a(l, 2q + 1) of step 2m
+   * - 3m + 2
+     - read a(l, 2q) of step 2m + 1
+     - read a(l, 2q + 1) of step 2m + 1
+   * - 3m + 3
+     - write C1 of step 2m - 8 (m >= 4)
+     - write C1 of step 2m - 7 (m >= 4)
+
+C1 of step (q, l) is four 24-bit values. Bins 4q and 4q + 1 go to H0 and H1
+at a(l, 2q), bins 4q + 2 and 4q + 3 to H2 and H3 at a(l, 2q + 1), each pair
+as 48 bits in the low 32 bits of the first word and the low 16 bits of the
+second. The high 16 bits of the second word are written as zero.
+
+The copies of a step are summed in two register stages into S of 18 bits a
+bin. S of the current quad passes through a shift register of seven rows
+(six stored, 4 x 18 bits a row, 432 flops), and C1 of row l leaves the
+filter when row l + 3 enters it. Taps at rows below 0 or above 31 are taken
+as zero, so the shift register runs on from one quad into the next without
+a gap, and three steps with zero counts follow step 255. C1 of step s is in
+the filter's output register 11 (even s) or 12 (odd s) cycles after its
+read, and a holding register for even and one for odd steps keeps it until
+its write. The lag of eight steps is the smallest that fits that.
+
+The regular write cycles end at cycle 384 with steps 246 and 247. From
+cycle 385 port A belongs to the joint pass, so steps 248 to 255 are written
+on port B alone, each in the cycle after its C1 leaves the filter: cycles
+385, 387, 388, 390, 391, 393, 394 and 396.
+
+ML, MR and N are summed from the same S. MR(4q + i) adds over the 32 steps
+of quad q, ML(l) adds over the eight quads at row l, and N adds every step.
+All three are complete when the counts of step 255 have been added, at
+cycle 390.
+
+Joint pass
+^^^^^^^^^^
+
+From cycle J0 = 385, port A reads word w = 16 l + p in cycle J0 + w, on H0
+and H1 for even p and on H2 and H3 for odd p, which gives C1 of two bins.
+Port B of all four copies writes zero to word w in cycle J0 + w + 16 (cycles
+401 to 912). Port A of the other two copies stays idle. The lag of 16 words
+keeps the clear clear of the gather's last writes on port B, and a word is
+cleared 16 cycles after its last read.
+
+F2 of pair p is formed when pair p + 2 is in the read-data register. LJ
+goes into a six-row line buffer (register file with write enables, 16 words
+of 22 bits a row, 2,112 flops), and the C3 filter of row l reads rows l - 3
+to l + 3 when row l + 3 is written. Output row 0 therefore waits for three
+rows of LJ. The stream runs on for three rows with no reads after row 31 to
+push rows 29 to 31 through. The C3 filter takes row 0 or row 31 in place of
+rows outside 0 to 31, so neither these rows nor what the line buffer holds
+from an earlier rebuild reaches a kept sum. LN comes from a log unit of its
+own.
+
+Table write
+^^^^^^^^^^^
+
+Word w of the table leaves the engine's output register in cycle
+TABLE_FIRST + w = J0 + 67 + w, and reaches all sixteen table macros by one
+broadcast TBL_STAGES cycles later (cycles 454 to 965). The table macros are
+not read during a rebuild. The 67 cycles are 2 of read latency, 2 pairs of
+look-ahead for F2, 3 for the F2 filter, 2 for the log, 1 for the line
+buffer's tap register, 48 for three rows of LJ, 3 for the C3 filter, 2 pairs
+of look-ahead and 3 cycles for the HJ filter, and 1 for the combine and
+clamp. The marginal step must have written HL and HR by PICK = TABLE_FIRST -
+2, cycle 450. It starts at cycle 391 and ends 13 + ceil(64 / COLUMNS) cycles
+later, in cycle 426 at three columns.
+
+The engine's length from its start pulse to its done pulse is
+J0 + 67 + 512 + TBL_STAGES = 966 cycles at the top's TBL_STAGES of 2, and
+REBUILD_CYCLES reads 967 for every COLUMNS. The limit is
+1.10 x (4,096 / COLUMNS + 300):
+
+.. list-table::
+   :header-rows: 1
+
+   * - COLUMNS
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - limit (cycles)
+     - 1,831.9
+     - 1,456.4
+     - 1,231.1
+     - 1,080.9
+     - 973.7
+   * - REBUILD_CYCLES
+     - 967
+     - 967
+     - 967
+     - 967
+     - 967
+
+Measured at the pins, the gap is REBUILD_CYCLES + 16 cycles. The testbench
+counts it from the rising edge that takes the pix_last beat of a histogram
+pass to the edge that takes the first beat of the next pass, which was
+requested during the rebuild and has pix_valid held high. The 16 cycles are
+the 10 cycles of drain before the rebuild, one idle cycle, the four-cycle
 acceptance of the waiting request and the cycle in which pix_ready rises. A
 request that arrives after the rebuild adds its crossing time.
 REBUILD_CYCLES reports the length of the last rebuild (the cycles the
 sequencer spends in REBUILD), and the testbench holds it to the limit.
 
-We chose this schedule over one that kept filter rows in the table macros as
-scratch. The gather makes four 18-bit sums a cycle, 72 bits, which do not fit
-the 32-bit table broadcast (1,024 x 18 / 32 = 576 cycles of gather), and the
-table write cannot share the single ports with scratch reads. That schedule
-came to at least 1,259 cycles against 1,081 allowed at six columns. The
-histogram macros are now the only memory that the engine reads, and the
-table macros are only written during a rebuild. COLUMNS no longer sets the
-rebuild time, only the width of the marginal step.
+Where each value lives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - bits
+     - held in
+   * - S, one step of four bins
+     - 4 x 18
+     - copy-sum registers, then the seven-row shift register of the quad
+   * - C1
+     - 24
+     - histogram macros, 48 bits a pair in two words, from its write in the
+       gather to its read in the joint pass
+   * - ML, MR, N
+     - 23, 23, 28
+     - flops
+   * - FM, LM
+     - 29, 11
+     - ``mi_column`` pipelines
+   * - HL, HR, LN
+     - 11
+     - flops
+   * - F2, C3, HJ
+     - 30, 17, 11
+     - filter pipelines
+   * - LJ
+     - 11
+     - six-row line buffer
+   * - cost
+     - 12
+     - output register, then the table macros
+
+Each histogram word sees, in order: its gather read (cycle 1 to 383), for
+words that hold C1 its C1 write (8 steps, 12 or more cycles, later), its
+joint read (J0 + w, only the two copies that hold C1 of that pair), and its
+clear (J0 + w + 16). No port reads a word in the cycle in which the other
+port writes it, and every C1 write comes before the joint read of the same
+word: the last quad's row 0 is written in cycle 351 and read in cycle 399.
+
+Candidate schedules
+^^^^^^^^^^^^^^^^^^^
+
+We counted four schedules that use the histogram macros as scratch. Their
+port bounds follow from the operations a bin needs on the eight histogram
+ports (half a word of each of four copies to read, and 24 or 17 bits a bin
+to write and read back) and from the table write, which takes 512 cycles on
+the single ports whatever feeds it. P is about 35 cycles of pipeline in
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - schedule
+     - bound
+     - length against the limit
+   * - column gather, C1 in two words a pair (adopted)
+     - gather: 4 reads and 2 writes a pair, 384 cycles on eight ports.
+       The joint pass starts when the gather has left the ports, and the
+       first table word waits for three rows of LJ.
+     - 967 at every COLUMNS. Meets the limit from 3 to 7, with 6.7 cycles
+       to spare at seven.
+   * - column gather, C1 packed in three words for four bins
+     - 4 reads and 1.5 writes a pair, 352 cycles. A step's three words do
+       not fill whole write cycles, so about 12 steps of C1 (some 1,150
+       flops) would wait for a slot.
+     - about 935 at every COLUMNS. Not adopted, because it gives back most
+       of the flops that the scratch recovers.
+   * - full scratch: V1 in the gather, then a row sweep with the F2 row
+       filter, LOG and the row filter of logs, then a column sweep with
+       the column filter of logs, combine and table write
+     - row sweep: 2 reads and 2 writes a pair (17 bits a bin written),
+       4 bins a cycle, 256 cycles. Each sweep needs the previous one
+       almost complete, so 384 + 256 + 512 + P.
+     - about 1,185 at every COLUMNS. Meets 3 to 5, misses six by about
+       104 and seven by about 211.
+   * - full scratch with COLUMNS bins a cycle in the row sweep
+     - as above, with 1,024 / COLUMNS cycles for the row sweep up to the
+       port bound of four bins a cycle
+     - about 1,270 at three and 1,185 from four. Falls with COLUMNS to
+       four, meets 3 to 5, misses six and seven as above.
+
+The two log filters and the two count filters are each linear with their own
+padding, and the rounding comes only after HJ, so the row and column filter
+of each pair can run in either order with the same result. The full-scratch
+schedules use that freedom. None of the schedules that meets the limit at
+six and seven columns gets faster with COLUMNS, because the ports and the
+table write bound them, not the marginal step.
 
 
 Memory BIST
