@@ -69,10 +69,10 @@ last changed this table; runs/ holds the layout figures.
        504 cycles instead of 256, and the rebuild takes about 1,044 cycles
        against 973.7 allowed at COLUMNS = 7.
      - serious
-     - The gather only reads. The histograms are zeroed behind the later
-       reads, now port B behind the joint pass.
-     - ``+test=hist`` (REBUILD_CYCLES against the limit)
-     - pass, 909 of 973.7 cycles
+     - The gather writes nothing but C1, eight steps behind its reads. The
+       histograms are zeroed on port B behind the joint pass.
+     - ``+test=hist`` (the gap at the pins against the limit)
+     - pass, 952 of 973.7 cycles
    * - R6
      - In shift mode a falling-edge flop at the end of chain 7 launches
        ``scan_out[7]`` at 50 ns, arriving at about 51.2 ns against 47 ns
@@ -228,7 +228,8 @@ last changed this table; runs/ holds the layout figures.
        plus its pipeline cycles for every COLUMNS.
      - ``+test=hist`` (REBUILD_CYCLES against the limit),
        ``+test=rebuild_loop``
-     - pass, 909 of 973.7 cycles
+     - replaced in release 1.2, where C1 is kept in the histogram macros
+       (T1)
    * - E1
      - The zero rows that flush the column filters after row 31 pass through
        C1 and the LOG, so LJ of rows 32 to 34 would not be the padding value
@@ -251,7 +252,7 @@ last changed this table; runs/ holds the layout figures.
        the design at three and six columns as well.
      - extra benches at ``ELKO_COLUMNS`` 3 and 6 (``+test=hist``,
        ``+test=rebuild_loop``, ``+test=workload``)
-     - fixed, the runs pass with REBUILD_CYCLES 893 against 1,831.9 and
+     - fixed, the runs pass with REBUILD_CYCLES 936 (893 before release 1.2) against 1,831.9 and
        1,080.9
    * - E3
      - Zero padding of log values leaves the weights at an edge summing to
@@ -289,8 +290,8 @@ last changed this table; runs/ holds the layout figures.
      - ``+test=handshake_pass`` (requests every half period from 0.37 to
        42.7 ns after the release), ``+test=handshake_bist``, ``+test=hist``
        (gap)
-     - the window is documented and held by the test. The gap is 909 cycles
-       with the four-cycle acceptance in it, so the reading of 913 counted
+     - the window is documented and held by the test. The gap is 952 cycles
+       (909 before release 1.2) with the four-cycle acceptance in it, so the reading of 913 counted
        the acceptance twice.
    * - G1
      - The derivation gave no drop budget, and most of the drop lies north to
@@ -381,6 +382,51 @@ last changed this table; runs/ holds the layout figures.
        run (README, open items).
      - not covered
      - open
+   * - T1
+     - The rebuild takes 967 cycles and the gap at the pins 983, against a
+       limit of 973.7 at seven columns (ratio 1.111 of the plain budget
+       against 1.10). The first table word waits for three rows of LJ
+       behind a gather that holds every port until cycle 384.
+     - serious
+     - A second joint lane with its own F2 filters and log units reads rows
+       2 and 3 while lane 0 reads rows 0 and 1, so the first table word
+       waits for one row. 936 cycles, 952 at the pins (ratio 1.076).
+     - ``+test=hist`` (the gap at the pins against the limit, tables read
+       in full) at seven, six and three columns
+     - fixed, 952 of 973.7 cycles
+   * - T2
+     - Only the marginal step uses COLUMNS, and it ends before the table
+       write needs it at every count, so columns beyond three do not
+       shorten the rebuild. At seven the margin against the limit is the
+       smallest of all counts.
+     - serious
+     - None. The requirements make the column count the size parameter
+       (planned 6, accepted 3 to 7), and seven is the nearest count to the
+       planned size. Each column computes one marginal bin a cycle, so no
+       cell is added to reach a size. The planned size is corrected to
+       about 99,500 cells.
+     - extra benches at ``ELKO_COLUMNS`` 3 and 6
+     - stated
+   * - T3
+     - The sequencer keeps the table and histogram gates open for a few
+       cycles after a rebuild for table writes in flight, but the engine's
+       done pulse already follows the last write, and the idle state is
+       said to have every unit gate closed.
+     - minor
+     - The specification states the six cycles after the done pulse in the
+       idle state and gives them as margin only.
+     - ``+test=idle`` (idle power window after the rebuild)
+     - stated
+   * - T4
+     - A matching pass requested during the first rebuild after a core reset
+       or BIST could be judged against the invalid table of the request time
+       or the valid table of the acceptance.
+     - minor
+     - The table is judged at acceptance in IDLE, so the request runs on the
+       new table.
+     - ``+test=hist`` (matching pass requested during the rebuild after the
+       first histogram pass)
+     - pass on RTL
 
 The engine schedule adopted for S5 was checked afterwards in the same way, by
 working cases through the specification and the interface. E1 to E5 are the
@@ -389,3 +435,12 @@ cases found, and their runs stand in the testbench.
 The power grid of release 1.1 was checked in the same way, from the
 requirements, the specification's power section and the kit's technology LEF
 alone. G1 to G10 are the cases found.
+
+The rebuild schedule of release 1.2, which keeps C1 in the histogram
+macros, was checked in the same way from the requirements and the
+specification alone. The review found one serious fault (T1, raised as minor
+there because the specification then held only REBUILD_CYCLES to the
+limit) and the three cases T2 to T4. It found no port conflict, no read
+meeting a write of the same word, no histogram word left non-zero and no
+width too narrow at saturated counts. T1 is judged against the locked
+goal, which takes the gap at the pins.

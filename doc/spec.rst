@@ -7,8 +7,8 @@ prior disparity for each left pixel. It counts a joint histogram of left bins
 against disparity-warped right bins, and between passes it rebuilds a
 1,024-entry cost table from that histogram. In a matching pass it looks up 64
 candidate costs for every left pixel. The block is one flat level, ``elko_mic``,
-in IHP SG13G2 at 130 MHz. It has about 105,000 standard cells and 20 SRAM
-macros.
+in IHP SG13G2 at 130 MHz. It has about 99,500 standard cells, not counting
+buffers and ties, and 20 SRAM macros.
 
 What is seen at the ports and registers (packing, handshakes, register map,
 TAP instructions and the outcome of colliding requests) is specified in
@@ -49,9 +49,11 @@ Rebuild
 Idle
    No pass, rebuild, clear or BIST is running. ``clk`` and ``ring_clk`` keep
    running (the chip never stops the core clock), and ``jtag_tck`` is
-   normally stopped. Every unit clock gate is closed, except that ``cost_out`` stays
-   clocked while it still holds cost beats. ``pass_ctrl`` is not gated, and
-   the ring and TAP domains have no gates.
+   normally stopped. Every unit clock gate is closed, except that
+   ``cost_out`` stays clocked while it still holds cost beats. After a
+   rebuild the histogram, table and engine gates close six cycles after the
+   engine's done pulse. ``pass_ctrl`` is not gated, and the ring and TAP
+   domains have no gates.
 
 The sequencer states are as follows.
 
@@ -92,7 +94,8 @@ rebuild, a clear or a BIST run waits. The core copies the pass configuration
 (mode, accumulate, offset, shift) into its own registers when it accepts the
 request, and the running pass uses only that copy. A matching pass requested
 while the table is invalid is acknowledged and refused, and nothing runs.
-At the start of every pass the window's valid bits are cleared.
+The table is judged when the request is accepted, so a matching pass that
+waits through a rebuild runs on the new table. At the start of every pass the window's valid bits are cleared.
 
 
 Clocks, modes and resets
@@ -429,9 +432,10 @@ with ``cost_ready`` held high one cost beat leaves every cycle. DRAIN ends a
 fixed count of cycles after the last started slot or the ``pix_last`` beat,
 a count that covers the lookup pipeline and the histogram pipeline.
 The unit clock enables are registered from the next state, so each is high
-in every cycle whose closing edge its unit needs. The table and histogram
-gates stay open for a few cycles after a rebuild to let the table writes in
-the broadcast stages land.
+in every cycle whose closing edge its unit needs. The table, histogram and
+engine gates stay open for six cycles after the engine's done pulse. The
+done pulse already follows the landing of the last table write, so these
+cycles are margin only.
 
 
 Entropy engine
@@ -558,12 +562,14 @@ COLUMNS is the number of marginal bins a cycle in the marginal step, one
 ``mi_column`` filter and log unit each. The engine accepts 3 to 7, and ring
 register COLUMNS reads the value that the block was built with.
 
-The block is built with COLUMNS = 7. The plan had six, but synthesis of the
-full design gave 101,401 cells without buffers and ties at six columns and
-103,689 at seven, which is nearer the planned 105,000. The schedule below
-does not depend on COLUMNS, so the extra column changes only the size of the
-marginal step. The testbench also runs the histogram, rebuild and workload
-cases at three and six columns.
+The block is built with COLUMNS = 7, the largest count accepted and the
+nearest to the planned 105,000 cells. With C1 kept in the histogram macros,
+synthesis gives 99,455 cells without buffers and ties and 21,329 flops
+(104,170 and 23,248 with the line buffers of the earlier schedule), so the
+planned size is corrected to about 99,500 cells. The schedule below does not
+depend on COLUMNS, so the count changes only the size of the marginal step.
+The testbench also runs the histogram, rebuild and workload cases at three
+and six columns.
 
 Schedule and rebuild time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,9 +591,9 @@ Gather
 ^^^^^^
 
 The gather walks the quads q = 0 to 7 (bins 4q to 4q + 3) and, within a quad,
-the rows l = 0 to 31. Step s = 32 q + l reads all four copies of words
-a(l, 2q) and a(l, 2q + 1), which gives S of four bins. The 128 periods
-m = 0 to 127 take three cycles each:
+the rows l = 0 to 31. Step s = 32 q + l needs all four copies of words
+a(l, 2q) (low word) and a(l, 2q + 1) (high word), which give S of four bins.
+Periods m = 0 to 131 take three cycles each:
 
 .. list-table::
    :header-rows: 1
@@ -597,78 +603,116 @@ m = 0 to 127 take three cycles each:
      - port A of H0 to H3
      - port B of H0 to H3
    * - 3m + 1
-     - read a(l, 2q) of step 2m
-     - read a(l, 2q + 1) of step 2m
+     - read the low word of step 2m (m <= 127)
+     - read the high word of step 2m (m <= 127)
    * - 3m + 2
-     - read a(l, 2q) of step 2m + 1
-     - read a(l, 2q + 1) of step 2m + 1
-   * - 3m + 3
+     - read the low word of step 2m + 1 (m <= 127)
      - write C1 of step 2m - 8 (m >= 4)
+   * - 3m + 3
+     - read the high word of step 2m + 1 (m <= 127)
      - write C1 of step 2m - 7 (m >= 4)
 
-C1 of step (q, l) is four 24-bit values. Bins 4q and 4q + 1 go to H0 and H1
-at a(l, 2q), bins 4q + 2 and 4q + 3 to H2 and H3 at a(l, 2q + 1), each pair
-as 48 bits in the low 32 bits of the first word and the low 16 bits of the
-second. The high 16 bits of the second word are written as zero.
+Port A never writes. C1 of step (q, l) is four 24-bit values. Bins 4q and
+4q + 1 go to H0 and H1 at a(l, 2q), bins 4q + 2 and 4q + 3 to H2 and H3 at
+a(l, 2q + 1), each pair as 48 bits in the low 32 bits of the first word and
+the low 16 bits of the second. The high 16 bits of the second word are
+written as zero. A port B write and a port A read in the same cycle are
+eight steps apart, so they never meet on one word.
 
-The copies of a step are summed in two register stages into S of 18 bits a
-bin. S of the current quad passes through a shift register of seven rows
-(six stored, 4 x 18 bits a row, 432 flops), and C1 of row l leaves the
-filter when row l + 3 enters it. Taps at rows below 0 or above 31 are taken
-as zero, so the shift register runs on from one quad into the next without
-a gap, and three steps with zero counts follow step 255. C1 of step s is in
-the filter's output register 11 (even s) or 12 (odd s) cycles after its
-read, and a holding register for even and one for odd steps keeps it until
-its write. The lag of eight steps is the smallest that fits that.
+The copies are summed in two register stages into S of 18 bits a bin, and a
+step has all four bins four cycles after its last read: an even step from
+both ports at once, an odd step from port A's low word of the cycle before
+and its high word. S of the current quad passes through a shift register of
+seven rows (six stored, 4 x 18 bits a row, 432 flops), and C1 of row l
+leaves the filter when row l + 3 enters it. Taps at rows below 0 or above 31
+are taken as zero, so the shift register runs on from one quad into the next
+without a gap, and three steps with zero counts follow step 255. C1 of step
+2k is in the filter's output register in cycle 3k + 13 and that of step
+2k + 1 in cycle 3k + 14, one cycle before its write. A holding register for
+even and one for odd steps keeps it until then. The lag of eight steps is
+the smallest that fits.
 
-The regular write cycles end at cycle 384 with steps 246 and 247. From
-cycle 385 port A belongs to the joint pass, so steps 248 to 255 are written
-on port B alone, each in the cycle after its C1 leaves the filter: cycles
-385, 387, 388, 390, 391, 393, 394 and 396.
+Periods 128 to 131 read nothing and write steps 248 to 255 on port B in
+cycles 386, 387, 389, 390, 392, 393, 395 and 396. Port A is free for the
+joint pass from cycle 385.
 
 ML, MR and N are summed from the same S. MR(4q + i) adds over the 32 steps
 of quad q, ML(l) adds over the eight quads at row l, and N adds every step.
-All three are complete when the counts of step 255 have been added, at
-cycle 390.
+All three are complete in cycle 391.
 
 Joint pass
 ^^^^^^^^^^
 
-From cycle J0 = 385, port A reads word w = 16 l + p in cycle J0 + w, on H0
-and H1 for even p and on H2 and H3 for odd p, which gives C1 of two bins.
-Port B of all four copies writes zero to word w in cycle J0 + w + 16 (cycles
-401 to 912). Port A of the other two copies stays idle. The lag of 16 words
-keeps the clear clear of the gather's last writes on port B, and a word is
-cleared 16 cycles after its last read.
+The joint pass reads C1 on port A with two lanes, each with its own F2 row
+filter and log units. Output row 0 needs LJ of rows 0 to 3, so lane 1 reads
+rows 2 and 3 while lane 0 reads rows 0 and 1, and lane 0 then goes on alone
+with rows 4 to 31.
 
-F2 of pair p is formed when pair p + 2 is in the read-data register. LJ
-goes into a six-row line buffer (register file with write enables, 16 words
-of 22 bits a row, 2,112 flops), and the C3 filter of row l reads rows l - 3
-to l + 3 when row l + 3 is written. Output row 0 therefore waits for three
-rows of LJ. The stream runs on for three rows with no reads after row 31 to
-push rows 29 to 31 through. The C3 filter takes row 0 or row 31 in place of
-rows outside 0 to 31, so neither these rows nor what the line buffer holds
-from an earlier rebuild reaches a kept sum. LN comes from a log unit of its
-own.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - cycles
+     - lane 0
+     - lane 1
+   * - J0 + t, t = 0 to 31
+     - word t (rows 0 and 1)
+     - word t + 31 for t = 1 to 32 (rows 2 and 3)
+   * - J0 + t, t = 32 to 479
+     - word t + 32 (rows 4 to 31)
+     - idle from t = 33
+   * - J0 + t, t = 480 to 527
+     - no reads (rows 32 to 34)
+     - idle
+
+J0 = 385. Pair p is read from H0 and H1 for even p and from H2 and H3 for
+odd p. Lane 1 runs one pair behind lane 0, so in every cycle the two lanes
+read different copies. Every word w has had its last read by cycle J0 + w.
+Port B of all four copies writes zero to word w in cycle J0 + w + 16 (cycles
+401 to 912), after the gather's last write in cycle 396.
+
+F2 of pair p is formed when pair p + 2 is in the read-data register. Lane
+0's LJ waits one cycle, so that both lanes write word p of their rows
+together, from cycle J0 + 10. LJ goes into a six-row line buffer (register
+file with write enables, 16 words of 22 bits a row, 2,112 flops). Rows 0 to 3
+go to slots 0 to 3 and later rows of lane 0 to slot (l mod 6). The C3 filter
+of output row l reads rows l - 3 to l + 3 of word p while lane 0 writes row
+l + 3 of word p and takes that row from the write (l >= 1). For output row 0
+it takes rows 1 and 3 from the two lanes' writes. Lane 0's stream runs on for
+three rows with no reads after row 31 to push rows 29 to 31 through. The C3
+filter takes row 0 or row 31 in place of rows outside 0 to 31, so neither
+these rows nor what the line buffer holds from an earlier rebuild reaches a
+kept sum. LN comes from a log unit of its own.
 
 Table write
 ^^^^^^^^^^^
 
 Word w of the table leaves the engine's output register in cycle
-TABLE_FIRST + w = J0 + 67 + w, and reaches all sixteen table macros by one
-broadcast TBL_STAGES cycles later (cycles 454 to 965). The table macros are
-not read during a rebuild. The 67 cycles are 2 of read latency, 2 pairs of
-look-ahead for F2, 3 for the F2 filter, 2 for the log, 1 for the line
-buffer's tap register, 48 for three rows of LJ, 3 for the C3 filter, 2 pairs
-of look-ahead and 3 cycles for the HJ filter, and 1 for the combine and
-clamp. The marginal step must have written HL and HR by PICK = TABLE_FIRST -
-2, cycle 450. It starts at cycle 391 and ends 13 + ceil(64 / COLUMNS) cycles
-later, in cycle 426 at three columns.
+TABLE_FIRST + w = J0 + 36 + w, and reaches all sixteen table macros by one
+broadcast TBL_STAGES cycles later (cycles 423 to 934). The table macros are
+not read during a rebuild. The 36 cycles are 2 of read latency, 2 pairs of
+look-ahead for F2, 3 for the F2 filter, 2 for the log, 1 to align the
+lanes, 16 for lane 0's row 1, 1 for the line buffer's tap register, 3 for
+the C3 filter, 2 pairs of look-ahead and 3 cycles for the HJ filter, and 1
+for the combine and clamp.
+
+The marginal step starts in cycle 391 and writes HL and HR for group g (bins
+g x COLUMNS to g x COLUMNS + COLUMNS - 1 of the 64, ML first) in cycle
+401 + g. HL(l) is read in cycle PICK + 16 l = 418 + 16 l and HR(2p) and
+HR(2p + 1) in cycle COMBINE + p = 419 + p. At three columns the closest entry is
+HR(1), written in cycle 412 and read in cycle 419.
 
 The engine's length from its start pulse to its done pulse is
-J0 + 67 + 512 + TBL_STAGES = 966 cycles at the top's TBL_STAGES of 2, and
-REBUILD_CYCLES reads 967 for every COLUMNS. The limit is
-1.10 x (4,096 / COLUMNS + 300):
+J0 + 36 + 512 + TBL_STAGES = 935 cycles at the top's TBL_STAGES of 2, and
+REBUILD_CYCLES reads 936 for every COLUMNS. The limit applies to the gap at
+the pins, which is REBUILD_CYCLES + 16. The testbench counts it from the
+rising edge that takes the pix_last beat of a histogram pass to the edge
+that takes the first beat of the next pass, which was requested during the
+rebuild and has pix_valid held high. The 16 cycles are the 10 cycles of
+drain before the rebuild, one idle cycle, the four-cycle acceptance of the
+waiting request and the cycle in which pix_ready rises. A request that
+arrives after the rebuild adds its crossing time. REBUILD_CYCLES reports the
+length of the last rebuild (the cycles the sequencer spends in REBUILD).
 
 .. list-table::
    :header-rows: 1
@@ -679,28 +723,24 @@ REBUILD_CYCLES reads 967 for every COLUMNS. The limit is
      - 5
      - 6
      - 7
-   * - limit (cycles)
+   * - limit, 1.10 x (4,096 / COLUMNS + 300)
      - 1,831.9
      - 1,456.4
      - 1,231.1
      - 1,080.9
      - 973.7
    * - REBUILD_CYCLES
-     - 967
-     - 967
-     - 967
-     - 967
-     - 967
-
-Measured at the pins, the gap is REBUILD_CYCLES + 16 cycles. The testbench
-counts it from the rising edge that takes the pix_last beat of a histogram
-pass to the edge that takes the first beat of the next pass, which was
-requested during the rebuild and has pix_valid held high. The 16 cycles are
-the 10 cycles of drain before the rebuild, one idle cycle, the four-cycle
-acceptance of the waiting request and the cycle in which pix_ready rises. A
-request that arrives after the rebuild adds its crossing time.
-REBUILD_CYCLES reports the length of the last rebuild (the cycles the
-sequencer spends in REBUILD), and the testbench holds it to the limit.
+     - 936
+     - 936
+     - 936
+     - 936
+     - 936
+   * - gap at the pins
+     - 952
+     - 952
+     - 952
+     - 952
+     - 952
 
 Where each value lives:
 
@@ -736,22 +776,23 @@ Where each value lives:
      - 12
      - output register, then the table macros
 
-Each histogram word sees, in order: its gather read (cycle 1 to 383), for
-words that hold C1 its C1 write (8 steps, 12 or more cycles, later), its
-joint read (J0 + w, only the two copies that hold C1 of that pair), and its
-clear (J0 + w + 16). No port reads a word in the cycle in which the other
-port writes it, and every C1 write comes before the joint read of the same
-word: the last quad's row 0 is written in cycle 351 and read in cycle 399.
+Each histogram word sees, in order: its gather reads (cycles 1 to 384), for
+words that hold C1 its C1 write (eight steps, 13 or more cycles, later), its
+joint read (only the two copies that hold C1 of that pair), and its clear
+(J0 + w + 16). No port reads a word in the cycle in which the other port
+writes it, and every C1 write comes before the joint read of the same word:
+the last quad's row 0 is written in cycle 350 and read in cycle 399, and its
+row 31 is written in cycle 396 and read in cycle 863.
 
 Candidate schedules
 ^^^^^^^^^^^^^^^^^^^
 
-We counted four schedules that use the histogram macros as scratch. Their
-port bounds follow from the operations a bin needs on the eight histogram
-ports (half a word of each of four copies to read, and 24 or 17 bits a bin
-to write and read back) and from the table write, which takes 512 cycles on
-the single ports whatever feeds it. P is about 35 cycles of pipeline in
-each.
+We counted the schedules below, which use the histogram macros as scratch.
+Their bounds follow from the port operations a bin needs on the eight
+histogram ports (half a word of each of four copies to read, and 24 or 17
+bits a bin to write and read back) and from the table write, which takes 512
+cycles on the single ports whatever feeds it. Lengths are REBUILD_CYCLES, and
+the gap at the pins is 16 more. P is about 35 cycles of pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -760,26 +801,31 @@ each.
    * - schedule
      - bound
      - length against the limit
-   * - column gather, C1 in two words a pair (adopted)
-     - gather: 4 reads and 2 writes a pair, 384 cycles on eight ports.
-       The joint pass starts when the gather has left the ports, and the
-       first table word waits for three rows of LJ.
-     - 967 at every COLUMNS. Meets the limit from 3 to 7, with 6.7 cycles
-       to spare at seven.
+   * - column gather, C1 in two words a pair, one joint lane
+     - gather: 4 reads and 2 writes a pair, 384 cycles on eight ports. The
+       joint pass starts when the gather has left port A, and the first
+       table word waits for three rows of LJ (48 cycles).
+     - 967 (983 at the pins) at every COLUMNS. Misses seven columns by 9.3
+       cycles at the pins, meets 3 to 6.
+   * - as above with a second joint lane for rows 2 and 3 (adopted)
+     - the same gather. Two lanes fill rows 0 to 3 of LJ in 32 cycles, and
+       the first table word waits for one row.
+     - 936 (952 at the pins) at every COLUMNS. Meets 3 to 7, with 21.7
+       cycles to spare at seven.
    * - column gather, C1 packed in three words for four bins
      - 4 reads and 1.5 writes a pair, 352 cycles. A step's three words do
        not fill whole write cycles, so about 12 steps of C1 (some 1,150
        flops) would wait for a slot.
-     - about 935 at every COLUMNS. Not adopted, because it gives back most
-       of the flops that the scratch recovers.
+     - about 935 with one joint lane. Not adopted, because it gives back
+       most of the flops that the scratch recovers.
    * - full scratch: V1 in the gather, then a row sweep with the F2 row
        filter, LOG and the row filter of logs, then a column sweep with
        the column filter of logs, combine and table write
-     - row sweep: 2 reads and 2 writes a pair (17 bits a bin written),
-       4 bins a cycle, 256 cycles. Each sweep needs the previous one
-       almost complete, so 384 + 256 + 512 + P.
-     - about 1,185 at every COLUMNS. Meets 3 to 5, misses six by about
-       104 and seven by about 211.
+     - row sweep: 2 reads and 2 writes a pair (17 bits a bin written), 4
+       bins a cycle, 256 cycles. Each sweep needs the previous one almost
+       complete, so 384 + 256 + 512 + P.
+     - about 1,185 at every COLUMNS. Meets 3 to 5, misses six by about 120
+       and seven by about 227 at the pins.
    * - full scratch with COLUMNS bins a cycle in the row sweep
      - as above, with 1,024 / COLUMNS cycles for the row sweep up to the
        port bound of four bins a cycle
@@ -791,7 +837,9 @@ padding, and the rounding comes only after HJ, so the row and column filter
 of each pair can run in either order with the same result. The full-scratch
 schedules use that freedom. None of the schedules that meets the limit at
 six and seven columns gets faster with COLUMNS, because the ports and the
-table write bound them, not the marginal step.
+table write bound them. COLUMNS sets only the width and length of the
+marginal step, which ends before the table write needs it at every count.
+
 
 
 Memory BIST
