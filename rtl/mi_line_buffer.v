@@ -1,37 +1,18 @@
-// Six rows of a 16-word line in a register file, read as seven column-filter taps.
+// Six rows of LJ in a register file, written by two lanes and read as seven column-filter taps.
 module mi_line_buffer #(
-    parameter WIDTH = 36    // one word, two bins
+    parameter WIDTH = 22    // one word, two bins
 ) (
     input                  clk,
     input                  rst_n,
-    input                  start,        // next write is word 0 of row 0
-    input                  write,        // one word of the stream this cycle
+    input  [3:0]           word,          // word of this cycle's writes and taps
+    input  [5:0]           write_slot,    // one-hot, or zero for no write
     input  [WIDTH-1:0]     write_data,
-    output [7*WIDTH-1:0]   taps          // rows n-6 to n, oldest in the low bits, a cycle after write_data
+    input  [5:0]           extra_slot,    // one-hot, or zero for no write
+    input  [WIDTH-1:0]     extra_data,
+    input  [5:0]           read_slot,     // one-hot, slot of row n, which still holds row n-6
+    input                  first_row,     // row n is 3, and rows 1 and 3 are written in this cycle
+    output [7*WIDTH-1:0]   taps           // rows n-6 to n, oldest in the low bits, a cycle later
 );
-
-    // ROW AND WORD POSITION
-    reg [3:0] word_q;
-    reg [5:0] slot_q;      // one-hot, slot of row n, which still holds row n-6
-    reg [5:0] filled_q;    // tap i holds a row of this stream
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_q <= 4'd0;
-            slot_q <= 6'b000001;
-            filled_q <= 6'b000000;
-        end else if (start) begin
-            word_q <= 4'd0;
-            slot_q <= 6'b000001;
-            filled_q <= 6'b000000;
-        end else if (write) begin
-            word_q <= word_q + 4'd1;
-            if (word_q == 4'd15) begin
-                slot_q <= {slot_q[4:0], slot_q[5]};
-                filled_q <= {1'b1, filled_q[5:1]};
-            end
-        end
-    end
 
     // STORAGE AND WORD READ
     wire [6*WIDTH-1:0] slot_words;
@@ -40,7 +21,11 @@ module mi_line_buffer #(
     generate
         for (slot = 0; slot < 6; slot = slot + 1) begin : g_slot
             reg [16*WIDTH-1:0] row_q;
-            integer            word;
+            integer            index;
+
+            wire             take_extra = extra_slot[slot];
+            wire             enable = write_slot[slot] | take_extra;
+            wire [WIDTH-1:0] data = take_extra ? extra_data : write_data;
 
             // Each word is written through its own decoded enable and a constant select.
             // Yosys lowers a variable select on the left to a part-select with a negative
@@ -48,13 +33,13 @@ module mi_line_buffer #(
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
                     row_q <= {(16*WIDTH){1'b0}};
-                else if (write && slot_q[slot])
-                    for (word = 0; word < 16; word = word + 1)
-                        if (word_q == word)
-                            row_q[word*WIDTH +: WIDTH] <= write_data;
+                else if (enable)
+                    for (index = 0; index < 16; index = index + 1)
+                        if (word == index)
+                            row_q[index*WIDTH +: WIDTH] <= data;
             end
 
-            assign slot_words[slot*WIDTH +: WIDTH] = row_q[word_q*WIDTH +: WIDTH];
+            assign slot_words[slot*WIDTH +: WIDTH] = row_q[word*WIDTH +: WIDTH];
         end
     endgenerate
 
@@ -65,8 +50,7 @@ module mi_line_buffer #(
     genvar tap;
     generate
         for (tap = 0; tap < 6; tap = tap + 1) begin : g_tap
-            wire [5:0] rotated = (slot_q << tap) | (slot_q >> (6 - tap));
-            wire [5:0] select = filled_q[tap] ? rotated : 6'b000000;
+            wire [5:0] select = (read_slot << tap) | (read_slot >> (6 - tap));
 
             reg [WIDTH-1:0] value;
             integer         source;
@@ -83,16 +67,18 @@ module mi_line_buffer #(
     endgenerate
 
     // TAP REGISTER
-    // The read select reaches every word of the register file, so the word
-    // read is registered before any filter arithmetic. The newest row is
-    // delayed with it.
+    // The newest row is taken from the write in progress. For the first
+    // output row, rows 1 and 3 are still being written, by the two lanes.
     reg [7*WIDTH-1:0] taps_q;
+
+    wire [WIDTH-1:0] tap_four = first_row ? write_data : stored_taps[4*WIDTH +: WIDTH];
+    wire [WIDTH-1:0] tap_six = first_row ? extra_data : write_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             taps_q <= {(7*WIDTH){1'b0}};
         else
-            taps_q <= {write_data, stored_taps};
+            taps_q <= {tap_six, stored_taps[5*WIDTH +: WIDTH], tap_four, stored_taps[4*WIDTH-1:0]};
     end
 
     assign taps = taps_q;
