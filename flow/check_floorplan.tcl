@@ -23,6 +23,17 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# OUTLINE
+if {[llength $frozen_core]} {
+    lassign $frozen_core frozen_w frozen_h
+    set core_w [um [$core dx]]
+    set core_h [um [$core dy]]
+    if {abs($core_w - $frozen_w) > 0.01 || abs($core_h - $frozen_h) > 0.01} {
+        fail [format "core %.2f x %.2f um is not the frozen outline of %.2f x %.2f um" $core_w $core_h $frozen_w $frozen_h]
+    }
+    puts [format "core %.2f x %.2f um, the frozen outline" $core_w $core_h]
+}
+
 # UTILIZATION
 # The outline is sized for the netlist as the scan swap leaves it, which the scan stage's DEF beside the
 # placed one holds. Placement then adds and removes buffers, so its own figure is only reported.
@@ -66,9 +77,22 @@ foreach row [$block getRows] {
 }
 puts [format "utilization of the rows %.1f%% after the scan swap, %.1f%% placed" $utilization \
     [expr {100 * $placed_cells / $placed_rows}]]
+# The outline is frozen, so a smaller netlist leaves the rows emptier than the target. That miss is reported
+# but does not fail the run while signoff/pending lists it under floorplan_utilization.
+set utilization_listed 0
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    set utilization_listed [regexp -line {^floorplan_utilization\s} [read $channel]]
+    close $channel
+}
 if {abs($utilization - 100 * $target_utilization) > 2.0} {
-    fail [format "utilization %.1f%% after the scan swap is not within 2 points of %.0f%%" $utilization \
+    set message [format "utilization %.1f%% after the scan swap is not within 2 points of %.0f%%" $utilization \
         [expr {100 * $target_utilization}]]
+    if {$utilization_listed} {
+        puts "LISTED $message, open in signoff/pending"
+    } else {
+        fail $message
+    }
 }
 
 # MACROS
