@@ -41,7 +41,7 @@ KIT_FILES = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_LIB_SLOW) $(MACRO_LIBS_
 CORNER_FILES = $(KIT_FILES) $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 FUNC_SDC_FILES = $(CONSTRAINTS_DIR)/$(DESIGN).sdc $(CONSTRAINTS_DIR)/$(DESIGN)_func.sdc
 SDC_FILES = $(FUNC_SDC_FILES) $(foreach mode,bist shift,$(CONSTRAINTS_DIR)/$(DESIGN)_$(mode).sdc)
-FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/rc.tcl tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/load.tcl flow/rc.tcl tools/tools.mk $(LAYOUT_HOOK)
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Each stamp holds the checksums

@@ -15,3 +15,6 @@ foreach corner $corners {
     read_liberty {*}$scope $env(CELL_LIB_$name)
     foreach lib $env(MACRO_LIBS_$name) { read_liberty {*}$scope $lib }
 }
+
+# TOOL SETTINGS
+if {[info exists env(LAYOUT_HOOK)] && $env(LAYOUT_HOOK) ne ""} { source $env(LAYOUT_HOOK) }
