@@ -2,7 +2,7 @@ set corners {slow fast}
 source flow/load.tcl
 read_db $results/5_2_route.odb
 source flow/rc.tcl
-read_spef $results/5_2_route.spef
+read_corner_spef $results/5_2_route.spef
 source flow/clocked.tcl
 set_dont_use $layout_dont_use
 
@@ -102,5 +102,5 @@ write_db $results/5_3_eco.odb
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_3_eco.spef
-read_spef $results/5_3_eco.spef
+read_corner_spef $results/5_3_eco.spef
 puts [format "after the ECO: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -19,6 +19,7 @@ write_verilog -remove_cells $fill_cells $results/6_final.v
 write_sdc $results/6_final.sdc
 
 # PARASITICS
-# The kit's extraction rules hold one process model, so one file serves every corner.
+# The kit's extraction rules hold one process model. The file keeps its nominal capacitance, and the
+# timing sessions and the views scale it by corner.
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef

@@ -17,3 +17,45 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
+
+# INTERCONNECT CORNERS
+# Sign-off scales the extracted capacitance by corner. The platform's layer and wire figures are set again
+# for each corner of the session with the same factor, so that estimates and repairs read as sign-off does.
+set channel [open $env(PLATFORM_DIR)/setRC.tcl]
+set platform_rc [regexp -all -inline -line {^\s*set_(?:layer|wire)_rc\s.*-capacitance\s.*$} [read $channel]]
+close $channel
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach call $platform_rc {
+        set index [expr {[lsearch -exact $call -capacitance] + 1}]
+        lset call $index [expr {[lindex $call $index] * [dict get $capacitance_scale $corner]}]
+        {*}$call {*}$scope
+    }
+    puts "interconnect capacitance $corner x[dict get $capacitance_scale $corner]"
+}
+
+# The extraction holds nominal capacitance. Each corner reads a copy whose capacitance unit carries its
+# factor, as sign-off's own files do, and the copy is removed once read.
+proc read_corner_spef {spef} {
+    foreach corner $::corners {
+        set scale [dict get $::capacitance_scale $corner]
+        set copy [file rootname $spef]_${corner}_[pid].spef
+        set input [open $spef]
+        set output [open $copy w]
+        set found 0
+        while {!$found && [gets $input line] >= 0} {
+            set found [regsub {^\*C_UNIT 1 PF$} $line "*C_UNIT $scale PF" line]
+            puts $output $line
+        }
+        fcopy $input $output
+        close $input
+        close $output
+        if {!$found} {
+            file delete $copy
+            error "$spef has no *C_UNIT 1 PF line"
+        }
+        read_spef {*}[expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}] $copy
+        file delete $copy
+        puts "read $spef at $corner with capacitance x$scale"
+    }
+}

@@ -16,6 +16,7 @@ set layout_dont_use {
     sg13g2_lgcp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 }
 set signal_layers {Metal1 Metal5}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}   ;# sign-off's interconnect corners
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 

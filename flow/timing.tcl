@@ -2,12 +2,9 @@ set mode $env(MODE)
 set stage $env(STAGE)
 set corners $env(CORNER)
 source flow/load.tcl
-if {$stage eq "place"} {
-    read_db $results/3_place.odb
-} else {
-    read_db $results/6_final.odb
-    set ::clock_tree_built 1
-}
+set database [dict get {place 3_place route 5_2_route final 6_final} $stage]
+read_db $results/$database.odb
+if {$stage ne "place"} { set ::clock_tree_built 1 }
 source flow/rc.tcl
 
 # The port budgets take their reference register from the clock arrivals when the constraints are read, so
@@ -16,7 +13,7 @@ if {$stage eq "place"} {
     read_sdc $env(CONSTRAINTS_DIR)/elko_mic_$mode.sdc
     estimate_parasitics -placement
 } else {
-    read_spef $results/6_final.spef
+    read_corner_spef $results/$database.spef
     read_sdc $env(CONSTRAINTS_DIR)/elko_mic_$mode.sdc
     set_propagated_clock [all_clocks]
 }
