@@ -80,7 +80,7 @@ set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree
 set cts_max_skew 0.15
 set macro_clock_lead 0.3
 set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
-set setup_margin 0.0                    ;# at sign-off's RC factors the flow read r14's worst setup 66 ps below sign-off
+set setup_margin 0.0                    ;# at sign-off's RC factors the flow reads setup 5 to 14 ps below sign-off (r15)
 set hold_margin 0.02                    ;# routed hold read 23 ps below the global-route estimate in r15
 set eco_hold_margin 0.0                 ;# both corners in one session read fast hold 15 ps below the corner alone
 
