@@ -8,8 +8,8 @@ set_dont_use $layout_dont_use
 
 # FAILING ENDS
 # With both corners in one session the fast corner takes the slow clock latency on part of the tree.
-# With each corner's own parasitics this reads fast hold 15 ps below the fast corner alone, so hold
-# needs no margin here, and the routed check judges each corner in its own session.
+# With each corner's own parasitics this reads fast hold 15 to 56 ps below the fast corner alone, so
+# hold needs no margin here, and the routed check judges each corner in its own session.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]

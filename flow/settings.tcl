@@ -82,7 +82,7 @@ set macro_clock_lead 0.3
 set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
 set setup_margin 0.0                    ;# at sign-off's RC factors the flow reads setup 5 to 14 ps below sign-off (r15)
 set hold_margin 0.02                    ;# routed hold read 23 ps below the global-route estimate in r15
-set eco_hold_margin 0.0                 ;# both corners in one session read fast hold 15 ps below the corner alone
+set eco_hold_margin 0.0                 ;# both corners in one session read fast hold below the corner alone (r15)
 
 # ROUTING
 set global_route_layers {Metal2 Metal5}
