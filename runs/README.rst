@@ -36,3 +36,5 @@ Records
 - ``r13_grid_signoff.rst``: the layout of the new grid, its recorded sign-off figures, flow against
   sign-off timing, and the supply before and after.
 - ``r14_release.rst``: release 1.1, the release run and the whole sign-off of ``make signoff``.
+- ``r15_flow_rc_scaling.rst``: the flow's parasitics at sign-off's interconnect corners, flow against
+  sign-off by mode and corner, the margins, and the scan output that the new layout misses.

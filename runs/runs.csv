@@ -13,3 +13,4 @@ r11,7c920d4 (layout of 01cc6f9),COLUMNS 7 (RTL ba335fd),release: whole sign-off 
 r12,754fb2f to 2448b8d (grid study),COLUMNS 7 (RTL ba335fd),routed and cost-pass power runs of four grids,+0.089 to +0.440,0,+0.034 to +0.125,1 to 29 gcell edges (free tracks),0,see record
 r13,d6b5716,COLUMNS 7 (RTL ba335fd),record sign-off of the figure checks; power runs; own power checks; DRC,+0.131 (sign-off +0.076),0,+0.124 (sign-off +0.122),1 track on 1 gcell edge (free tracks),0,2654014 (sign-off)
 r14,8ccd9c8 (layout of d6b5716),COLUMNS 7 (RTL ba335fd),release: whole sign-off at the release bars,+0.131 (sign-off +0.076),0,+0.124 (sign-off +0.122),1 track on 1 gcell edge (free tracks),0,2654014 (sign-off)
+r15,655a7f6,COLUMNS 7 (RTL ba335fd),routed; sign-off slack only,-0.044 (sign-off -0.030),-0.044,+0.086 (sign-off +0.082),3 tracks on 3 gcell edges (free tracks),0,2666439 (flow)
