@@ -587,43 +587,71 @@ Interconnect corners
 The platform's RC script gives Via1 to Via4 2 ohm a cut, while the kit's
 technology LEF and sign-off give 20 ohm. Every stage of the flow sets the
 LEF's figures after the platform's script, so its repairs, its routed timing
-and its extraction take them. The hand-off SPEF is the flow's own extraction
-of the routed layout.
+and its extraction take them.
 
-Each corner scales that extraction by the kit's own interconnect spread. The
+The flow times each corner at sign-off's interconnect factors, which scale
+the capacitance alone: 1.12 at the slow corner and 0.88 at the fast one.
+Every stage sets the platform's layer and wire capacitance again for each
+corner with its factor, so placement and global-route estimates carry it.
+The ECO and the routed timing read the extraction through a copy whose
+capacitance unit carries the factor, as sign-off's own files do. The
+extraction itself, and with it the hand-off SPEF, keeps nominal capacitance.
+
+The views scale that extraction by the kit's own interconnect spread. The
 kit's minimum and maximum OpenRCX rule sets give 0.881 and 1.114 times the
 capacitance of its nominal set over the whole layout, and 0.890 and 1.110
 times the resistance (``make rc-spread`` on r10). The slow files therefore
 carry 1.114 and 1.110 in their units, and the fast files 0.881 and 0.890.
-Sign-off scales the capacitance alone, by 1.12 and 0.88.
 
-Worst function-mode slack of the release layout (run r14):
+Worst function-mode slack in ns:
 
 .. list-table::
    :header-rows: 1
 
-   * - timing
+   * - layout
+     - timing
      - parasitics
-     - setup, slow (ns)
-     - hold, fast (ns)
-   * - flow, after routing
-     - LEF's via resistance, nominal RC
+     - setup, slow
+     - hold, fast
+   * - r14 (release 1.1)
+     - flow, after the ECO
+     - nominal RC
      - +0.131
      - +0.124
-   * - flat timing of the views check
-     - LEF's via resistance, scaled as above
+   * - r14 (release 1.1)
+     - flat timing of the views check
+     - scaled as the views
      - +0.013
      - +0.117
-   * - sign-off
+   * - r14 (release 1.1)
+     - sign-off
      - sign-off's own extraction
      - +0.076
      - +0.122
+   * - r15
+     - flow, after the ECO
+     - sign-off's factors
+     - -0.044
+     - +0.086
+   * - r15
+     - sign-off
+     - sign-off's own extraction
+     - -0.030
+     - +0.082
 
-The flow reads setup 55 ps better than sign-off, because it times nominal
-parasitics at the slow corner, and it repairs to a margin of 0.05 ns to cover
-that. The views' slow files scale the resistance as well, and read setup
+With nominal parasitics the flow read setup 55 ps better than sign-off, and
+repair aimed at a margin of 0.05 ns to cover that. At sign-off's factors it
+reads setup 5 to 14 ps below sign-off and hold within 15 ps of it, in every
+mode (runs/r15_flow_rc_scaling.rst), so repair now aims at zero slack. The
+rest of the difference comes from the two extractions: the router's holds
+1.8% more capacitance than sign-off's over the whole layout, and up to 12%
+more on short nets. The r15 layout misses setup at ``scan_out[5]`` by 30 ps
+at sign-off, so it is not a hand-off layout, and the views of release 1.1
+stand.
+
+The views' slow files scale the resistance as well, and on r14 read setup
 63 ps below sign-off on ``cost_ready``. At the fast corner the views' flat
-hold is 5 ps below sign-off's, of which 7 ps come from the fast files'
+hold was 5 ps below sign-off's, of which 7 ps come from the fast files'
 resistance scaling and 3 ps the other way from the two extractions (measured
 on the release 1.0 layout). The chip has no margin to take from the block at
 either end of the spread, and must meet the port budgets as stated.
