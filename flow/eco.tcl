@@ -2,14 +2,14 @@ set corners {slow fast}
 source flow/load.tcl
 read_db $results/5_2_route.odb
 source flow/rc.tcl
-read_spef $results/5_2_route.spef
+read_corner_spef $results/5_2_route.spef
 source flow/clocked.tcl
 set_dont_use $layout_dont_use
 
 # FAILING ENDS
-# With both corners in one session the fast corner takes the slow clock latency on part of the tree,
-# which read the pixel inputs' hold 43 ps better than the fast corner alone. Hold is therefore
-# repaired to eco_hold_margin here, and the routed check judges each corner in its own session.
+# With both corners in one session the fast corner takes the slow clock latency on part of the tree.
+# With each corner's own parasitics this reads fast hold 15 to 56 ps below the fast corner alone, so
+# hold needs no margin here, and the routed check judges each corner in its own session.
 set setup_slack [sta::worst_slack -max]
 set hold_slack [sta::worst_slack -min]
 puts [format "before the ECO: setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
@@ -102,5 +102,5 @@ write_db $results/5_3_eco.odb
 
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/5_3_eco.spef
-read_spef $results/5_3_eco.spef
+read_corner_spef $results/5_3_eco.spef
 puts [format "after the ECO: setup %.3f ns, hold %.3f ns" [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -16,6 +16,7 @@ set layout_dont_use {
     sg13g2_lgcp_* sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 }
 set signal_layers {Metal1 Metal5}
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}   ;# sign-off's interconnect corners
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
@@ -79,9 +80,9 @@ set cts_cluster_size 8                  ;# the kit's fanout limit binds the tree
 set cts_max_skew 0.15
 set macro_clock_lead 0.3
 set macro_hold_uncertainty 0.15         ;# 50 ps of the constraints and 100 ps more into the SRAMs
-set setup_margin 0.05                  ;# the flow reads the port budgets within a few tens of ps of sign-off
-set hold_margin 0.02
-set eco_hold_margin 0.08                ;# both corners in one session read fast hold 43 ps high
+set setup_margin 0.0                    ;# at sign-off's RC factors the flow reads setup 5 to 14 ps below sign-off (r15)
+set hold_margin 0.02                    ;# routed hold read 23 ps below the global-route estimate in r15
+set eco_hold_margin 0.0                 ;# both corners in one session read fast hold below the corner alone (r15)
 
 # ROUTING
 set global_route_layers {Metal2 Metal5}
