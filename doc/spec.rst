@@ -885,7 +885,12 @@ Scan
 The design is full scan, as described in *可测性设计* (Design for
 testability), section 三 (scan design of sequential circuits). Flops are
 swapped to ``sg13g2_sdfrbp_1`` after the floorplan and stitched by location
-after the first global placement.
+after the first global placement. The core flops are cut into six wedges of
+equal count about the core scan pins on the south edge, and each chain runs
+out along one half of its wedge and back along the other, so that it starts
+and ends beside its pins. With vertical stripes the east chain's last flop
+sat 1.9 mm from its output pin, which missed the port budget in function
+mode.
 
 .. list-table::
    :header-rows: 1
@@ -991,14 +996,17 @@ their supply on Metal4, and a macro row blocks Metal1 to Metal4.
        selectors beside the pixel pins.
    * - centre
      - 726 to 1,245
-     - engine gather stage, ``pass_ctrl``, ``mbist_ctrl``, ring node and TAP,
-       with the south pins along this stretch
+     - the engine's gather (copy sums, the C1 filter and its holding
+       registers, the histogram port registers and the joint lanes' C1
+       registers), ``pass_ctrl``, ``mbist_ctrl``, ring node and TAP, with the
+       south pins along this stretch
    * - table block
      - 1,245 to 2,947
      - four macro columns 12 um apart (1,702.56 um). Two pair-rows, one flush
        north and one flush south, each an R0 row over an MX row facing a
-       90 um channel that holds eight cost lanes. The engine's columns and
-       line buffers fill the band of about 990 um between the pair-rows.
+       90 um channel that holds eight cost lanes. The engine's marginal
+       columns, F2 and log units, LJ line buffer and combine fill the band
+       of about 990 um between the pair-rows.
    * - east strip
      - 2,947 to 3,047
      - ``cost_out``, a register bank at each channel's east mouth and the FIFO
@@ -1009,6 +1017,15 @@ gaps against about 210 nets per channel. The select bus and the engine's
 table writes enter each channel at its west mouth, and costs leave at its
 east mouth. The 383 pins fit easily: 132 on the west edge, 206 on the east
 edge and 45 on the south edge.
+
+The gather reads all eight histogram ports (256 bits) and writes C1 back on
+port B (96 bits and 36 address bits). All of it enters the histogram
+macros through the two channels of the west zone, so the gather sits at the
+west end of the centre zone between them. Placement puts it there unfenced.
+A fence for the gather's registers in the centre zone, above and below the
+control zone, lengthened the placed wire by 2.4% (8.23 against 8.03 m), so
+the engine has no region. The layout picture marks the gather and its
+scratch paths to each histogram pair.
 
 
 Power

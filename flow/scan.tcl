@@ -131,14 +131,68 @@ proc flatten {units} {
     return $names
 }
 
+# Order units out along one half of a wedge about the apex and back along the other, in rings, so that a
+# chain starts and ends at the apex.
+proc wedge_order {units} {
+    global apex_x apex_y
+    set band 40.0
+    set polar {}
+    foreach unit $units {
+        lassign $unit x y
+        lappend polar [list [expr {atan2($y - $apex_y, $x - $apex_x)}] [expr {hypot($x - $apex_x, $y - $apex_y)}] $unit]
+    }
+    set polar [lsort -real -index 0 $polar]
+    set half [expr {[llength $polar] / 2}]
+    set order {}
+    foreach part [list [lrange $polar 0 [expr {$half - 1}]] [lrange $polar $half end]] direction {out in} {
+        set rings {}
+        foreach item $part { dict lappend rings [expr {int([lindex $item 1] / $band)}] $item }
+        set keys [lsort -integer [dict keys $rings]]
+        if {$direction eq "in"} { set keys [lreverse $keys] }
+        set flip 0
+        foreach key $keys {
+            set ring [lsort -real -index 0 [dict get $rings $key]]
+            if {$flip} { set ring [lreverse $ring] }
+            foreach item $ring { lappend order [lindex $item 2] }
+            set flip [expr {!$flip}]
+        }
+    }
+    return $order
+}
+
 # CHAINS
-# Core flops are cut into vertical stripes of equal count, one chain each.
-set core_units [lsort -real -index 0 [units_of $domain(core)]]
-set per_chain [expr {double([llength $core_units]) / $core_chains}]
+# Core flops are cut into wedges of equal count about the core scan pins on the south edge, one chain each,
+# so that every chain starts and ends beside its pins. Vertical stripes left the east chain's last flop
+# 1.9 mm from its scan output, which misses the output budget in function mode. Wedges go to the chains in
+# the order of their pins from west to east.
+set pin_x {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {round($chain * $per_chain)}]
-    set last [expr {round(($chain + 1) * $per_chain) - 1}]
-    set chains($chain) [flatten [route_order [lrange $core_units $first $last]]]
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+        lappend pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+}
+set apex_x [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+set apex_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set chain_order {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set box [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]
+    lappend chain_order [list $chain [$box xMin]]
+}
+set chain_order [lsort -integer -index 1 $chain_order]
+
+set core_units {}
+foreach unit [units_of $domain(core)] {
+    lassign $unit x y
+    lappend core_units [list [expr {atan2($y - $apex_y, $x - $apex_x)}] $unit]
+}
+set core_units [lmap item [lsort -real -decreasing -index 0 $core_units] { lindex $item 1 }]
+set per_chain [expr {double([llength $core_units]) / $core_chains}]
+for {set wedge 0} {$wedge < $core_chains} {incr wedge} {
+    set chain [lindex $chain_order $wedge 0]
+    set first [expr {round($wedge * $per_chain)}]
+    set last [expr {round(($wedge + 1) * $per_chain) - 1}]
+    set chains($chain) [flatten [wedge_order [lrange $core_units $first $last]]]
     set clock_of($chain) clk
 }
 set chains($core_chains) [flatten [route_order [units_of $domain(ring)]]]
