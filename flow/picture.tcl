@@ -22,7 +22,9 @@ if {$env(STAGE) eq "place"} {
 
     # UNITS
     # Cells of the three zones are highlighted, in yellow, cyan and magenta, and each macro is named by its unit.
+    # The engine's gather, which reads the histogram macros and writes C1 back into them, is shown apart.
     set units {
+        gather  4 {^u_engine\.(g_bin|g_c1|rows_q|a_counts_before_q|c1_(even|odd)_hold_q|a_read_q|a_addr_|b_read_q|b_write_q|b_source_q|b_addr_|c1_(extra_)?(ahead|centre|back|back_odd)_q)}
         engine  1 {^u_engine\.}
         window  2 {^(u_pix_in|u_window|u_hist_select|u_cost_select)\.}
         control 3 {^(u_pass|u_mbist|u_ring|u_tap)\.}
@@ -53,6 +55,26 @@ if {$env(STAGE) eq "place"} {
     foreach {unit group pattern} $units {
         add_label -position [list [expr {$sum_x($unit) / $count($unit)}] [expr {$sum_y($unit) / $count($unit)}]] \
             -anchor center -color white -size 30 $unit
+    }
+
+    # SCRATCH PATHS
+    # The gather's reads and C1 writes run to the pins of each histogram pair, which face the channel between
+    # its two macros.
+    set gather_x [expr {$sum_x(gather) / $count(gather)}]
+    set gather_y [expr {$sum_y(gather) / $count(gather)}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp {^u_hist\[(\d)\]} [string map {\\ {}} [$inst getName]] -> index]} {
+            set hist_box($index) [$inst getBBox]
+        }
+    }
+    foreach pair {{0 1} {2 3}} {
+        lassign $pair first second
+        set upper $hist_box($first)
+        set lower $hist_box($second)
+        if {[$upper yMin] < [$lower yMin]} { lassign [list $lower $upper] upper lower }
+        set channel_x [expr {[$upper xMax] / double($dbu)}]
+        set channel_y [expr {([$upper yMin] + [$lower yMax]) / 2.0 / $dbu}]
+        gui::add_ruler $gather_x $gather_y $channel_x $channel_y "scratch H$first, H$second"
     }
 
     # PIN EDGES
