@@ -339,19 +339,19 @@ of which mixes clocks.
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 3,836
+     - 3,518
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 3,841
-   * - 2, 3 and 5
+     - 3,519
+   * - 2 and 4
      - ``clk``
-     - ``scan_in[2,3,5]``, ``scan_out[2,3,5]``
-     - 3,836 each
-   * - 4
+     - ``scan_in[2,4]``, ``scan_out[2,4]``
+     - 3,517 each
+   * - 3 and 5
      - ``clk``
-     - ``scan_in[4]``, ``scan_out[4]``
-     - 3,837
+     - ``scan_in[3,5]``, ``scan_out[3,5]``
+     - 3,516 each
    * - 6
      - ``ring_clk``
      - ``scan_in[6]``, ``scan_out[6]``
@@ -361,8 +361,9 @@ of which mixes clocks.
      - ``scan_in[7]``, ``scan_out[7]``
      - 75
 
-The lengths are those of the layout of run r14 (``make``,
-``scan_chains.txt`` in the build folder), 23,248 flops in all. To shift,
+The lengths are those of the layout of run r17 (``make``,
+``scan_chains.txt`` in the build folder), 21,329 flops in all. Each core
+chain starts and ends beside its pins on the south edge. To shift,
 ``scan_mode`` and ``scan_en`` are held at 1 and the three resets at 1
 (inactive), and all three clocks run at up to 10 MHz. ``scan_mode`` at 1
 passes each reset pin around its synchronizer, and every clock gate is opened
