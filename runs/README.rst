@@ -38,3 +38,7 @@ Records
 - ``r14_release.rst``: release 1.1, the release run and the whole sign-off of ``make signoff``.
 - ``r15_flow_rc_scaling.rst``: the flow's parasitics at sign-off's interconnect corners, flow against
   sign-off by mode and corner, the margins, and the scan output that the new layout misses.
+- ``r16_scratch_first_layout.rst``: the first layout of the engine that keeps C1 in the histogram
+  macros, the engine fence that was not kept, the router's joint inputs, and the traced mutants.
+- ``r17_scratch_signoff.rst``: ``make signoff`` with ``--record`` from a clean clone on the layout
+  of release 1.2, with the before-and-after table against r14.
