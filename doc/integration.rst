@@ -5,16 +5,19 @@ Elko-MIC is handed to the chip as one hard block, ``elko_mic``, placed as a
 macro in IHP SG13G2. It runs on a 1.2 V supply, with three asynchronous
 clocks, three resets, memory BIST through its own TAP and eight scan chains.
 These notes give what the chip team needs to place, feed, clock, test and time
-it. Their figures come from run r14, the release run of release 1.1 (commit
-``8ccd9c8``, runs/r14_release.rst), unless a figure names another run.
+it. Their figures come from run r18, the release run of release 1.2
+(runs/r18_release.rst), unless a figure names another run. Run r18 built the
+layout from a clean clone of commit ``09e7f5a``; its routed DEF and netlist
+equal those of run r17 (commit ``4cba6fe``) byte for byte.
 
 .. image:: figures/layout_units.png
    :width: 100%
 
-The picture is the routed layout of run r14 (``make pictures``),
-with signal and supply wiring hidden. Cells of the engine are drawn in yellow,
-those of the input, window and selector units in cyan, and those of the
-sequencer, BIST, ring and TAP in magenta.
+The picture is the routed layout of run r17 (``make pictures``), the same
+layout as r18's, with signal and supply wiring hidden. Cells of the engine are
+drawn in yellow, those of the input, window and selector units in cyan, and
+those of the sequencer, BIST, ring and TAP in magenta. The engine's gather is
+drawn in red, with a ruler from it to the channel of each histogram pair.
 
 
 Views
@@ -32,7 +35,8 @@ Views
    * - ``elko_mic.gds``
      - ``make gds``
      - The kit's DRC deck (density rules aside) and LVS, with the SRAM
-       macros as black boxes, in the whole sign-off of r14.
+       macros as black boxes, in the sign-off of r18 at the release bars,
+       and the kit's extra DRC rules as well in the whole sign-off of r17.
    * - ``elko_mic.lef``
      - ``make views``
      - The routed DEF, whose die area and 385 pins it repeats on the same
@@ -45,7 +49,7 @@ Views
    * - ``elko_mic.v``
      - ``make views``
      - The RTL, by the equivalence proof of the final netlist (``make
-       equiv``), and the testbench in gate simulation in the sign-off of r14.
+       equiv``), and the testbench in gate simulation in the sign-off of r18.
        The scan chains are checked by a shift simulation (``make
        scan-check``).
    * - ``elko_mic.spef``, ``elko_mic_slow.spef``, ``elko_mic_typ.spef``,
@@ -58,7 +62,7 @@ Views
    * - ``elko_mic_func.sdc``, ``elko_mic_bist.sdc``, ``elko_mic_shift.sdc``
      - ``make views``
      - Sign-off's constraint checks (sdc, constrained, exceptions) on the
-       constraints they are written from, in r14.
+       constraints they are written from, in r18.
 
 Each corner's Liberty is written in a session of its own, from function-mode
 constraints that set no driving cell and no load, and from that corner's
@@ -174,7 +178,7 @@ block, joined to it by 24 TopVia2 cuts.
      - 2,035.80 to 2,044.98
 
 The current at each tap during a sustained rebuild, the larger of the two
-workloads, is as follows (run r14, tap current report).
+workloads, is as follows (run r18, tap current report).
 
 .. list-table::
    :header-rows: 1
@@ -183,23 +187,23 @@ workloads, is as follows (run r14, tap current report).
      - VDD (mA)
      - VSS (mA)
    * - N1
-     - 28.15
-     - 28.29
+     - 26.49
+     - 26.62
    * - N2
-     - 27.27
-     - 26.82
+     - 25.08
+     - 24.69
    * - N3
-     - 26.05
-     - 25.75
+     - 23.44
+     - 23.15
    * - S1
-     - 29.02
-     - 29.87
+     - 26.82
+     - 27.62
    * - S2
-     - 30.54
-     - 30.30
+     - 27.66
+     - 27.41
    * - sum
-     - 141.03
-     - 141.03
+     - 129.50
+     - 129.49
 
 The block's own static drop, from the landings inward, is the figure the chip
 must add to the drop of its trunks up to the landings. The requirements share
@@ -216,26 +220,29 @@ the chip up to the landings.
      - drop VSS
      - run
    * - sustained cost pass
-     - 147.8 mW
-     - 0.87%
+     - 148.3 mW
+     - 0.88%
      - 0.82%
-     - r14, whole sign-off
+     - r18, sign-off at the release bars
    * - sustained rebuild
-     - 169.2 mW
-     - 0.87%
-     - 0.85%
-     - r14, rebuild power run
+     - 155.4 mW
+     - 0.81%
+     - 0.77%
+     - r18, rebuild power run
    * - idle, ``clk`` and ``ring_clk`` running
-     - 2.70 mW
+     - 2.64 mW
      - not run
      - not run
-     - r14, idle power run
+     - r18, idle power run
 
 Power is that of the final netlist with its parasitics, from testbench
 activity. At 1.25 times the rebuild power, current density reads at most
-39.9% of the DC limit, on a Metal1 follow-pin rail, against the
-specification's 70%. TopMetal2 and TopVia2 read 11.0% and 17.7% at the
-landings (r14).
+42.4% of the DC limit, on a cell's Metal1 supply pin, against the
+specification's 70%; the follow-pin rails read at most 39.2%. TopMetal2 reads
+10.0% on the ring beside a south landing, and TopVia2 16.2% in a landing's
+cut array (r18). In release 1.1 the rebuild
+drew 169.2 mW; it now writes C1 into the histogram macros and has no line
+buffer of S, and draws 155.4 mW.
 
 
 Clocks and resets
@@ -265,7 +272,7 @@ running in idle, and ``jtag_tck`` is normally stopped. Setup uncertainty is
 The port budgets of ``clk`` count from the mean clock arrival at the block's
 registers, so the chip's registers that talk to these ports should be clocked
 at that arrival. The views check times the budgets from one register near the
-mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r14).
+mean at each corner, with an ``sg13g2_buf_4`` driving ``clk`` (run r18).
 In release 1.0 these arrivals were read before the parasitics were loaded,
 which put the fast corner's reference on an SRAM clock pin (see Timing
 model).
@@ -277,14 +284,14 @@ model).
      - early arrival (ns)
      - late arrival (ns)
    * - slow
-     - 2.002
-     - 2.213
+     - 2.237
+     - 2.472
    * - typical
-     - 1.277
-     - 1.411
+     - 1.428
+     - 1.578
    * - fast
-     - 0.857
-     - 0.947
+     - 0.953
+     - 1.054
 
 The Liberty views also carry the minimum and maximum clock tree paths of each
 clock pin. A chip register clocked earlier than the mean arrival takes from
@@ -371,7 +378,7 @@ by ``scan_en``.
 Chain 7 begins with the TAP's falling-edge flops, so ``scan_in[7]`` is taken on
 the falling edge of ``jtag_tck``. In function ``scan_mode`` and ``scan_en``
 must be 0. No test patterns come with the block. The chains were shifted with
-alternating and random patterns in simulation of the final netlist (r14,
+alternating and random patterns in simulation of the final netlist (r18,
 ``make scan-check``).
 
 TAP
@@ -502,9 +509,9 @@ and late.
 
 Each reset must reach the flops it resets within one period of its own clock,
 counted without clock latency, and has no hold check. In the flat timing of
-the views check (run r14) this leaves the chip's own reset path 4.85 ns of
-the 7.692 ns for ``rst_n`` at the slow corner, 49.58 ns for ``ring_rst_n``
-and 96.46 ns for ``jtag_trst_n``.
+the views check (run r18) this leaves the chip's own reset path 6.50 ns of
+the 7.692 ns for ``rst_n`` at the slow corner, 49.54 ns for ``ring_rst_n``
+and 96.11 ns for ``jtag_trst_n``.
 
 
 Timing model
@@ -522,9 +529,9 @@ at the chip, or more than 50 ps worse. A kept bad case, two arcs of the model
 moved by 30 ps, makes it fail on those two beside any miss of the layout
 itself.
 
-On the release layout (run r14) the check passes. The table gives, for each
-corner and check, the largest difference in each direction, model slack minus
-flat slack.
+On the release layout (run r18) the check passes, and the kept bad case
+fails on its two arcs. The table gives, for each corner and check, the largest
+difference in each direction, model slack minus flat slack.
 
 .. list-table::
    :header-rows: 1
@@ -535,20 +542,20 @@ flat slack.
      - hold, better (ps)
      - hold, worse (ps)
    * - slow
-     - +10.6 (``jtag_tms``)
-     - -13.7 (``scan_out[7]``)
-     - +11.1 (``jtag_tdo``)
-     - -41.5 (``pix_valid``)
+     - +7.1 (``pix_valid``)
+     - -12.9 (``cost_data[138]``)
+     - +7.5 (``cost_data[186]``)
+     - -7.5 (``scan_in[3]``)
    * - typical
-     - +8.5 (``jtag_tdi``)
-     - -10.0 (``jtag_tdo``)
-     - +8.7 (``jtag_tdo``)
-     - -28.4 (``pix_valid``)
+     - +6.5 (``pix_data[117]``)
+     - -9.6 (``cost_data[56]``)
+     - +6.2 (``scan_out[5]``)
+     - -7.2 (``pix_data[119]``)
    * - fast
-     - +7.0 (``scan_in[7]``)
-     - -8.2 (``jtag_tdo``)
-     - +7.2 (``jtag_tdo``)
-     - -21.3 (``jtag_tms``)
+     - +5.6 (``pix_data[0]``)
+     - -7.1 (``cost_data[173]``)
+     - +5.2 (``scan_out[4]``)
+     - -6.1 (``pix_data[0]``)
 
 Both timings read the SPEF before the constraints. Each port budget counts
 from the register nearest the mean clock arrival (see Port timing), and that
@@ -562,10 +569,15 @@ sign-off reads +0.143 ns. The model counted from the same pin, so the
 comparison itself was not affected. The views' mode SDC files, the flow's
 routed timing and its ECO now read the parasitics first as well.
 
-The hold of single-bit inputs such as ``jtag_tms``, ``pix_valid`` and
-``ring_in_valid`` reads worse through the model, because the model comes from
-the router's timer, which gives an ``sg13g2_a22oi_1`` behind a 0.2 ns input
-slew about 30 ps less delay than OpenSTA.
+In release 1.1 the hold of single-bit inputs such as ``jtag_tms``,
+``pix_valid`` and ``ring_in_valid`` read up to 41.5 ps worse through the
+model, because the model comes from the router's timer, which then gave an
+``sg13g2_a22oi_1`` behind a 0.2 ns input slew about 30 ps less delay than
+OpenSTA. Since release 1.2 every session of the flow, the views' included,
+has the router's timer take the inputs of a gate one by one, as OpenSTA does
+(``tools/README.rst``), and on r18 every port reads within 13 ps. No view of
+the release 1.2 layout was written without that setting, so its share of the
+change is not measured.
 
 A port net must stay short for the model to hold. In r10 timing repair had
 moved the buffer of ``pix_last`` 610 um from its pin. With the kit's via
@@ -576,9 +588,9 @@ buffer at its pin.
 
 The model cannot hold the reset bounds, which ignore clock latency while the
 model's arcs count from the clock pin. Through the model the reset pins read
-better than flat timing by about their clock's insertion delay, 2.02 ns for
-``rst_n``, 0.70 ns for ``ring_rst_n`` and 0.50 ns for ``jtag_trst_n`` at the
-slow corner (r14). The chip should time its reset paths to the pins against
+better than flat timing by about their clock's insertion delay, 2.17 ns for
+``rst_n``, 0.67 ns for ``ring_rst_n`` and 0.89 ns for ``jtag_trst_n`` at the
+slow corner (r18). The chip should time its reset paths to the pins against
 the allowances under Port timing instead.
 
 
@@ -639,6 +651,21 @@ Worst function-mode slack in ns:
      - sign-off's own extraction
      - -0.030
      - +0.082
+   * - r18 (release 1.2)
+     - flow, after the ECO
+     - sign-off's factors
+     - +0.350
+     - +0.061
+   * - r18 (release 1.2)
+     - flat timing of the views check
+     - scaled as the views
+     - +0.350
+     - +0.058
+   * - r18 (release 1.2)
+     - sign-off
+     - sign-off's own extraction
+     - +0.349
+     - +0.065
 
 With nominal parasitics the flow read setup 55 ps better than sign-off, and
 repair aimed at a margin of 0.05 ns to cover that. At sign-off's factors it
@@ -646,12 +673,15 @@ reads setup 5 to 14 ps below sign-off and hold within 15 ps of it, in every
 mode (runs/r15_flow_rc_scaling.rst), so repair now aims at zero slack. The
 rest of the difference comes from the two extractions: the router's holds
 1.8% more capacitance than sign-off's over the whole layout, and up to 12%
-more on short nets. The r15 layout misses setup at ``scan_out[5]`` by 30 ps
-at sign-off, so it is not a hand-off layout, and the views of release 1.1
-stand.
+more on short nets. The r15 layout missed setup at ``scan_out[5]`` by 30 ps
+at sign-off and was not handed off; in release 1.2 every core scan chain
+starts and ends beside its pins, and the flow reads within 12 ps of sign-off
+in every mode and corner (runs/r17_scratch_signoff.rst).
 
 The views' slow files scale the resistance as well, and on r14 read setup
-63 ps below sign-off on ``cost_ready``. At the fast corner the views' flat
+63 ps below sign-off on ``cost_ready``. On r18 the worst setup of flat timing
+with the views' slow files reads +0.350 ns, 1 ps above sign-off's worst; the
+slack of ``cost_ready`` itself was not compared with sign-off's. At the fast corner the views' flat
 hold was 5 ps below sign-off's, of which 7 ps come from the fast files'
 resistance scaling and 3 ps the other way from the two extractions (measured
 on the release 1.0 layout). The chip has no margin to take from the block at
@@ -667,8 +697,8 @@ here only for their spread about their own nominal.
 Not included and open
 ---------------------
 
-- The kit's extra DRC rules, which a release run leaves out, were not run on
-  the layout of release 1.1.
+- A release run leaves out the kit's extra DRC rules. On the layout of
+  release 1.2 they ran in the whole sign-off of run r17 and passed.
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.

@@ -10,8 +10,8 @@ overflow in tracks. Area is standard-cell area without fill.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of the release layout (r13 and r14), written by the sign-off
-command itself with ``--record``. The record check of every later sign-off compares its figures
+``signoff.csv`` holds the main figures of the release layout (r17, compared in r18), written by
+the sign-off command itself with ``--record``. The record check of every later sign-off compares its figures
 with that row.
 
 Records
@@ -42,3 +42,5 @@ Records
   macros, the engine fence that was not kept, the router's joint inputs, and the traced mutants.
 - ``r17_scratch_signoff.rst``: ``make signoff`` with ``--record`` from a clean clone on the layout
   of release 1.2, with the before-and-after table against r14.
+- ``r18_release.rst``: release 1.2, the release run with its lock and record compared, the
+  before-and-after table against r14, and the earlier releases built again from their tags.
