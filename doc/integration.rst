@@ -698,7 +698,8 @@ Not included and open
 ---------------------
 
 - A release run leaves out the kit's extra DRC rules. On the layout of
-  release 1.2 they ran in the whole sign-off of run r17 and passed.
+  release 1.2 they ran in the whole sign-off of runs r17 and r19 and
+  passed.
 - The block has no metal fill. The chip's fill covers the block, and the
   kit's density rules must be run at the chip, because sign-off of the block
   did not run them.

@@ -564,10 +564,10 @@ register COLUMNS reads the value that the block was built with.
 
 The block is built with COLUMNS = 7, the largest count accepted and the
 nearest to the planned 105,000 cells. With C1 kept in the histogram macros,
-the first synthesis gave 99,455 cells without buffers and ties and 21,329
-flops (104,170 and 23,248 with the line buffers of the earlier schedule), so
-the planned size is corrected to about 99,500 cells. The netlist of release
-1.2 counts 99,385 and 21,329 (run r18). The schedule below does not
+synthesis gives 99,385 cells without buffers and ties and 21,329 flops
+(104,170 and 23,248 with the line buffers of the earlier schedule), so the
+planned size is corrected to about 99,500 cells (runs r18 and r19; a first
+count of 99,455 was not reproduced). The schedule below does not
 depend on COLUMNS, so the count changes only the size of the marginal step.
 The testbench also runs the histogram, rebuild and workload cases at three
 and six columns.

@@ -44,3 +44,5 @@ Records
   of release 1.2, with the before-and-after table against r14.
 - ``r18_release.rst``: release 1.2, the release run with its lock and record compared, the
   before-and-after table against r14, and the earlier releases built again from their tags.
+- ``r19_signoff_alone.rst``: ``make signoff`` alone on the machine to its end on release 1.2, its
+  time, and the synthesis count of the RTL commit.

@@ -112,8 +112,9 @@ COLUMNS is 7 in both. The rebuild takes the same number of cycles at every COLUM
 3, 6 and 7 columns are the figures of the extra benches at three and six columns and of the
 design's own bench at seven. The first synthesis of the RTL commit ``2613d41`` in r16 counted
 107,262 cells and 99,455 without buffers and ties; r17 and r18 count 106,956 and 99,385 from the
-same RTL and synthesis script, in the flow's own count and in sign-off's size check alike. Where
-the 70 cells went was not traced.
+same RTL and synthesis script, in the flow's own count and in sign-off's size check alike. A
+synthesis of ``2613d41`` from a clean clone gives the release's count (runs/r19_signoff_alone.rst),
+so the r16 figure came from another build, which was not traced.
 
 The current density rises from 39.9% to 42.4% although the rebuild draws 14 mW less. The worst
 segment is the Metal1 VSS pin of one cell (``_124312_``, at x 960.7, y 75.1 um, south of the

@@ -17,3 +17,4 @@ r15,655a7f6,COLUMNS 7 (RTL ba335fd),routed; sign-off slack only,-0.044 (sign-off
 r16,2613d41 (flow of 5335527),COLUMNS 7 (RTL 2613d41),routed; sign-off slack only,-0.417 (router's joint inputs; sign-off +0.171),-6.242 (sign-off 0),+0.123 (sign-off +0.124),not recorded,0,see record
 r17,4cba6fe,COLUMNS 7 (RTL 2613d41),make signoff from a clean clone with --record,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,4263228 with macros (flow)
 r18,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),release: whole sign-off at the release bars,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
+r19,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),make signoff alone: whole sign-off with the extra DRC rules,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
