@@ -427,6 +427,83 @@ last changed this table; runs/ holds the layout figures.
      - ``+test=hist`` (matching pass requested during the rebuild after the
        first histogram pass)
      - pass on RTL
+   * - O1
+     - The zone table put "the histogram port registers" in the gather in the
+       centre zone. Read that way, the first flop of a far read bit of H0 or
+       H3 sits 850 um or more from its pin, with about 0.6 ns left after a
+       6.7 ns read at the slow corner.
+     - serious
+     - The zones section states that every read bit of every macro enters a
+       flop at its pin in the lane (``rd_a_q``, ``rd_b_q`` and ``rd_q``), and
+       that the gather's copies are a second stage. The RTL and layout were
+       already built so.
+     - slow-corner setup of the macro read paths, runs r20 and r21
+     - text fixed. Every read path has more than the flow's worst setup
+       slack of r20, +0.298 ns
+   * - O2
+     - The width cut of the new outline comes out of the centre zone alone
+       (519 to 451 um, 15% of its rows), while the gather, the control region
+       and the turns of both histogram channels' buses stay there. The
+       centre's minimum of 150 um could never fail.
+     - serious
+     - The centre's minimum is derived from what it holds: its placed cells
+       of r20 at the engine band's density of 72%, 430 um, which the solved
+       451 um meets. The overflow at the mouths was traced to the macros'
+       corners and to the grid's stacks, which now take four cuts across a
+       strap and keep 10 um from a channel mouth.
+     - global-route overflow of r20's attempts, among them a centre of
+       500 um (aspect 1.55) and the outline solved at 60%
+     - 3:2 kept. One gcell edge stays one track over at a corner in every
+       attempt, wide centre and 60% included (``signoff/pending``)
+   * - O3
+     - The first placement of the new outline failed by 0.655 ns at six
+       ``u_cost_out`` registers, which the cost lanes' budgets do not explain.
+     - serious
+     - The path starts at ``cost_ready``, whose FIFO enable reaches all 192
+       output register bits before placement's repair buffers it. Table read
+       data enter ``rd_q`` at the macro pins (O1), and the ``cost_ready``
+       budget of 3.96 ns stands in the timing budgets.
+     - slow-corner setup of ``cost_ready`` into ``u_cost_out`` after the tree
+     - +0.298 ns in r20, the flow's worst setup path
+   * - O4
+     - The outline's figures gave 309 east pins and 44 south pins, against
+       206 and 45 in the specification.
+     - minor
+     - The figures were miscounted. The netlist has 383 signal ports, 132
+       west, 206 east and 45 south, and the floorplan places each by name. The
+       east span is 346 um at a pitch of 1.68 um.
+     - pin sides of the floorplan check, port count of the routed DEF
+     - stated
+   * - O5
+     - The floorplan figures of the specification (channels of 100 and 90 um,
+       a window zone of 860 um, halos of 0.275 mm2, a scan growth of 16.33 um2
+       a flop) no longer held.
+     - minor
+     - Sizes and zones rewritten from the floorplan report of the new outline.
+     - floorplan report of r20
+     - fixed
+   * - O6
+     - The power section still gave the old tap positions, strap pitch and
+       powers, and the block's own drop share of 1.0% was not judged.
+     - minor
+     - Power and power grid rederived for the new outline from the solver's
+       currents, with the drop against both 1.0% and 1.6%.
+     - ``make grid-currents``, the drop of both workloads, run r21
+     - not yet run
+   * - O7
+     - The macro clock lead was given only as a few hundred picoseconds.
+     - minor
+     - The clock tree section gives 0.3 ns, the lead that the tree builds.
+     - clock arrivals at the macros in the sign-off report
+     - fixed
+   * - O8
+     - The outline is a locked target, so a new one would need the lock
+       changed.
+     - minor
+     - None needed. The locked limits bound the die area at 6,274,000 um2 at
+       most and fix no outline, and the new die is smaller.
+     - the die area goal at sign-off
+     - no change
 
 The engine schedule adopted for S5 was checked afterwards in the same way, by
 working cases through the specification and the interface. E1 to E5 are the
@@ -444,3 +521,9 @@ limit) and the three cases T2 to T4. It found no port conflict, no read
 meeting a write of the same word, no histogram word left non-zero and no
 width too narrow at saturated counts. T1 is judged against the locked
 goal, which takes the gap at the pins.
+
+The outline of release 1.3 was checked in the same way, from the
+requirements and the specification's floorplan, zones, power and power grid
+sections with the new outline's figures, and stopped after eight cases.
+The sections given left out the timing budgets, which already answer O1 and
+O3 in part. O1 to O8 are the cases found.

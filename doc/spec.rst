@@ -949,31 +949,39 @@ Sizes
    * - macros
      -
      - 1.878 mm2
-   * - halos of 10 um around every macro
-     - 4 x 0.0185 + 16 x 0.0126 mm2
-     - 0.275 mm2
+   * - halos of 10 um and the strip west of the histogram macros
+     - rows that the macros cut
+     - 0.244 mm2
    * - standard cells at the floorplan, unscanned
-     - estimate
-     - 1.9 mm2
+     - 106,956 cells of the release 1.2 netlist
+     - 1.841 mm2
    * - scan growth
-     - 20,000 flops x 16.33 um2
-     - 0.327 mm2
+     - 21,329 flops x 19.95 um2
+     - 0.426 mm2
    * - rows at 62% utilization
-     - (1.9 + 0.327) / 0.62
-     - 3.59 mm2
+     - (1.841 + 0.426) / 0.62
+     - 3.655 mm2
    * - core
-     - 3.59 + 1.878 + 0.275
-     - 5.75 mm2
+     - 3.655 + 1.878 + 0.244
+     - 5.778 mm2
 
 Every flop is counted as its scan version, because ``sg13g2_sdfrbp_1`` is
-16.33 um2 larger than ``sg13g2_dfrbp_1``, which is 0.53 points of
-utilization per 1,000 flops. At 3:2 the core is 2,940 x 1,960 um, and the die
-adds a 20 um margin for the core ring (2,980 x 2,000 um). At RTL freeze the
-outline is solved again from the synthesized cell area and flop count and
-then fixed, and CI measures the utilization of the placed design after the
-scan swap against 62%. The frozen outline is a core of 3,027.36 x 1,999.62 um
-in a die of 3,067.68 x 2,044.98 um (6.27 mm2), with rows at 61.9% after the
-scan swap.
+larger than the flops that synthesis maps (19.95 um2 more on average, most
+of them ``sg13g2_dfrbpq_1``), which is about 0.55 points of utilization per
+1,000 flops. The floorplan solves the outline from the synthesized cell
+area and flop count, at 3:2 and with the die 20.16 um wider and 22.68 um
+taller than the core on each side for the core ring, and the flow then
+fixes it. CI measures the utilization of the placed design after the scan
+swap against 62%.
+
+Release 1.0 froze a core of 3,027.36 x 1,999.62 um (6.27 mm2 of die). Release
+1.2 keeps C1 in the histogram macros and has 1,919 flops and 4,715 logic
+cells fewer, so its rows in that outline were only 57.6% full. Release 1.3
+solves the outline again from the release 1.2 netlist and fixes a core of
+2,959.20 x 1,954.26 um in a die of 2,999.52 x 1,999.62 um (6.00 mm2), with
+3,661,091 um2 of rows at 61.9% after the scan swap (run r20). The width
+comes out of the centre zone alone, since the macro columns are fixed, and
+the height out of the window zone and the engine band.
 
 Zones
 ~~~~~
@@ -992,26 +1000,31 @@ their supply on Metal4, and a macro row blocks Metal1 to Metal4.
    * - west
      - 0 to 726
      - H0 (R0, flush north) above H1 (MX) and H2 (R0) above H3 (MX, flush
-       south). Each pair faces a 100 um channel that holds its two lanes.
-       The 860 um between the pairs holds ``pix_in``, the window and both
+       south). Each pair faces a 150 um channel that holds its two lanes.
+       The 775 um between the pairs holds ``pix_in``, the window and both
        selectors beside the pixel pins.
    * - centre
-     - 726 to 1,245
+     - 726 to 1,176
      - the engine's gather (copy sums, the C1 filter and its holding
-       registers, the histogram port registers and the joint lanes' C1
-       registers), ``pass_ctrl``, ``mbist_ctrl``, ring node and TAP, with the
-       south pins along this stretch
+       registers, the second register stage of the histogram read data and
+       the joint lanes' C1 registers), ``pass_ctrl``, ``mbist_ctrl``, ring
+       node and TAP, with the south pins along this stretch
    * - table block
-     - 1,245 to 2,947
+     - 1,176 to 2,879
      - four macro columns 12 um apart (1,702.56 um). Two pair-rows, one flush
        north and one flush south, each an R0 row over an MX row facing a
-       90 um channel that holds eight cost lanes. The engine's marginal
+       130 um channel that holds eight cost lanes. The engine's marginal
        columns, F2 and log units, LJ line buffer and combine fill the band
-       of about 990 um between the pair-rows.
+       of 929 um between the pair-rows.
    * - east strip
-     - 2,947 to 3,047
+     - 2,879 to 2,979
      - ``cost_out``, a register bank at each channel's east mouth and the FIFO
        in the middle beside the cost pins
+
+Every read data bit of a macro, histogram or table, enters a flop at its
+pin in the lane (``rd_a_q`` and ``rd_b_q`` of a histogram lane, ``rd_q`` of
+a cost lane), because the read takes all but about 0.6 ns of the cycle.
+The gather's copies of the histogram ports are a second stage.
 
 Nothing crosses a pair-row, because only about 120 vertical tracks fit the
 gaps against about 210 nets per channel. The select bus and the engine's
@@ -1027,6 +1040,20 @@ A fence for the gather's registers in the centre zone, above and below the
 control zone, lengthened the placed wire by 2.4% (8.23 against 8.03 m), so
 the engine has no region. The layout picture marks the gather and its
 scratch paths to each histogram pair.
+
+The buses of both macros of a pair leave their channel at its east mouth and
+turn round the macros' corners towards the gather, so the global routes are
+densest at the four corners. Two rules of the grid keep tracks free there
+(run r20). A stack joins each rail to its strap through four cuts of each of
+Via1 to Via4 (1.52 um), where the strap's full width of ten cuts had fenced
+off eight vertical tracks of Metal2 and Metal4 at every rail. And no stack
+stands within 10 um of a channel's mouth, where a TopMetal1 strap would
+otherwise drop one on every rail across the channel. With both, the global
+router leaves one gcell edge one track over its adjusted capacity beside
+the corner of H1, where the gcell column holds only the 1.4 um between the
+macro's edge and the gcell's, against eleven edges without them. The
+overflow follows the corners and not the utilization: the same outline
+solved at 60% left one edge at a corner as well.
 
 
 Power
@@ -1070,8 +1097,8 @@ Signals stay on Metal1 to Metal5. The grid is built as follows.
      - TopMetal1
      - 4 um
      - 78.66 um (VDD and VSS 39.33 um apart)
-     - a stack to every rail they cross (10 cuts on each of Via1 to Via4,
-       4 TopVia1 cuts)
+     - a stack to every rail they cross (4 cuts on each of Via1 to Via4,
+       4 TopVia1 cuts), none within 10 um of a histogram channel's mouth
    * - tap straps
      - TopMetal1
      - 12 um
@@ -1226,8 +1253,8 @@ Clock tree
 
 The ``clk`` pin is at the south edge in the middle of the centre zone. A trunk
 runs to the middle of the die, and the unit clock gates sit at their units'
-centroids. The 20 macro clock pins are balanced a few hundred picoseconds
-ahead of their read-data flops, which gives the read path its margin and also
+centroids. The 20 macro clock pins are balanced 0.3 ns ahead of their
+read-data flops, which gives the read path its margin and also
 eases hold at the macro inputs. ``ring_clk`` and ``jtag_tck`` have small
 trees of their own beside the south pins.
 

@@ -77,8 +77,9 @@ foreach row [$block getRows] {
 }
 puts [format "utilization of the rows %.1f%% after the scan swap, %.1f%% placed" $utilization \
     [expr {100 * $placed_cells / $placed_rows}]]
-# The outline is frozen, so a smaller netlist leaves the rows emptier than the target. That miss is reported
-# but does not fail the run while signoff/pending lists it under floorplan_utilization.
+# The outline is frozen, so a smaller netlist can leave the rows emptier than the target. That miss is
+# reported but does not fail the run while signoff/pending lists it under floorplan_utilization, and a row
+# left there once the target is met fails.
 set utilization_listed 0
 if {[file exists signoff/pending]} {
     set channel [open signoff/pending]
@@ -93,6 +94,9 @@ if {abs($utilization - 100 * $target_utilization) > 2.0} {
     } else {
         fail $message
     }
+} elseif {$utilization_listed} {
+    fail [format "utilization %.1f%% is within 2 points of %.0f%%, but signoff/pending still lists floorplan_utilization" \
+        $utilization [expr {100 * $target_utilization}]]
 }
 
 # MACROS

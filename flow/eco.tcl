@@ -57,6 +57,20 @@ foreach name $faulty_nets {
     foreach iterm [[$block findNet $name] getITerms] { lappend faulty_cells [[$iterm getInst] getName] }
 }
 if {$faulty_cells ne {}} { set_placement_padding -instances [get_cells $faulty_cells] -left 1 -right 1 }
+
+# The driver of such a net also takes the next drive strength, whose output pin lies elsewhere in the cell.
+foreach name $faulty_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(sg13g2_\w+_)(\d+)$} [[$inst getMaster] getName] -> stem size]} continue
+        set bigger [[ord::get_db] findMaster $stem[expr {2 * $size}]]
+        if {$bigger ne "NULL"} {
+            puts "[$inst getName] of ringed net $name: [[$inst getMaster] getName] to [$bigger getName]"
+            $inst swapMaster $bigger
+        }
+    }
+}
 detailed_placement
 if {$faulty_cells ne {}} { set_placement_padding -instances [get_cells $faulty_cells] -left 0 -right 0 }
 

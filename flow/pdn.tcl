@@ -54,7 +54,9 @@ foreach tap $taps {
         -offset [on_grid [expr {$centre - $tap_spacing / 2 - $tap_width / 2 - $core_x}]] -extend_to_boundary
 }
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# A stack of the strap's full width fenced off eight vertical tracks of Metal2 and Metal4 at every rail,
+# while a rail's current needs only a few cuts (run r20).
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MACRO GRID
@@ -109,6 +111,50 @@ foreach name {VDD VSS} {
     }
 }
 puts "tap feed: $removed stack shapes removed"
+
+# CHANNEL MOUTHS
+# Every bus of a histogram channel leaves it at the east mouth and turns there. A strap that lands on the
+# mouth drops a stack on every rail across the channel, a fence that took the vertical tracks of the turn
+# (run r20). Those stacks go, and the rails there are fed from the straps on either side.
+set hist_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $hist_macro} { lappend hist_boxes [$inst getBBox] }
+}
+set hist_boxes [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $hist_boxes]
+set mouths {}
+for {set i 0} {$i < [llength $hist_boxes] - 1} {incr i} {
+    set lower [lindex $hist_boxes $i]
+    set upper [lindex $hist_boxes [expr {$i + 1}]]
+    if {[$upper yMin] - [$lower yMax] > round(($hist_channel + 1.0) * $dbu)} continue
+    set x [$lower xMax]
+    lappend mouths [list [expr {$x - round($mouth_clear * $dbu)}] [$lower yMax] \
+        [expr {$x + round(($macro_halo + $mouth_clear) * $dbu)}] [$upper yMin]]
+}
+set removed 0
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} {
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} { set via [$wire getTechVia] }
+                if {[[$via getTopLayer] getName] eq "TopMetal2"} continue
+            } elseif {[$wire getWireShapeType] ne "DRCFILL"} {
+                continue
+            }
+            set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+            set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            foreach mouth $mouths {
+                lassign $mouth x1 y1 x2 y2
+                if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+                    odb::dbSBox_destroy $wire
+                    incr removed
+                    break
+                }
+            }
+        }
+    }
+}
+puts "channel mouths: [llength $mouths], $removed stack shapes removed"
 
 # TAP PINS
 # Each landing is a TopMetal2 pin at the die edge, outside the rings, tied down to its TopMetal1 strap by one

@@ -22,8 +22,9 @@ set track_pitch_y 0.42
 
 # FLOORPLAN
 set target_utilization 0.62
-# The outline was fixed at the RTL freeze. Left empty, the floorplan solves it from the netlist.
-set frozen_core {3027.36 1999.62}
+# Solved by the floorplan at 62% after the scan swap and 3:2 from the netlist of release 1.2, and fixed
+# (run r20). Left empty, the floorplan solves it from the netlist.
+set frozen_core {2959.20 1954.26}
 set die_aspect 1.5
 set core_margin_x 20.16                 ;# 42 sites
 set core_margin_y 22.68                 ;# 6 rows
@@ -33,7 +34,7 @@ set hist_west_gap 20.16                 ;# 42 sites of routes past the west ends
 set table_channel 130.0
 set table_gap 12.0
 set east_strip 100.0
-set centre_min 150.0
+set centre_min 430.0                    ;# its placed cells of r20 at the engine band's 72% density
 set engine_band_min 150.0
 set window_min 200.0
 set hist_macro RM_IHPSG13_2P_512x32_c2_bm_bist
@@ -52,12 +53,14 @@ set ring_spacing 2.5
 set ring_offset 1.0
 set tm1_width 4.0
 set tm1_pitch_target 80.0
+set stack_cuts 4                        ;# cuts across a strap in each via of a rail's stack
 set tm2_width 8.0
 set tm2_pitch 75.6
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set tap_width 12.0                   ;# six columns of landing cuts
 set tap_spacing 4.0
+set mouth_clear 10.0                    ;# stacks kept this far from a histogram channel's mouth
 
 # SCAN
 set scan_flop sg13g2_sdfrbp_1
