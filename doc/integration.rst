@@ -5,16 +5,19 @@ Elko-MIC is handed to the chip as one hard block, ``elko_mic``, placed as a
 macro in IHP SG13G2. It runs on a 1.2 V supply, with three asynchronous
 clocks, three resets, memory BIST through its own TAP and eight scan chains.
 These notes give what the chip team needs to place, feed, clock, test and time
-it. Their figures come from run r18, the release run of release 1.2
-(runs/r18_release.rst), unless a figure names another run. Run r18 built the
-layout from a clean clone of commit ``09e7f5a``; its routed DEF and netlist
-equal those of run r17 (commit ``4cba6fe``) byte for byte.
+it. Release 1.3 has its own outline, smaller than that of release 1.2. The
+outline, pins and taps below are those of release 1.3 (run r20, commit
+``3ff36ba``). The other figures still come from run r18, the release run of
+release 1.2 (runs/r18_release.rst), unless a figure names another run, until
+the release run of release 1.3 writes them again. Run r18 built its layout
+from a clean clone of commit ``09e7f5a``; its routed DEF and netlist equal
+those of run r17 (commit ``4cba6fe``) byte for byte.
 
 .. image:: figures/layout_units.png
    :width: 100%
 
-The picture is the routed layout of run r17 (``make pictures``), the same
-layout as r18's, with signal and supply wiring hidden. Cells of the engine are
+The picture is the routed layout of run r20 (``make pictures``), with signal
+and supply wiring hidden, and a ruler above the die spans each zone. Cells of the engine are
 drawn in yellow, those of the input, window and selector units in cyan, and
 those of the sequencer, BIST, ring and TAP in magenta. The engine's gather is
 drawn in red, with a ruler from it to the channel of each histogram pair.
@@ -84,9 +87,10 @@ Outline, pins and layers
    * - item
      - size
    * - die (the LEF's SIZE)
-     - 3,067.68 x 2,044.98 um (6.27 mm2)
+     - 2,999.52 x 1,999.62 um (6.00 mm2; release 1.2 had 3,067.68 x
+       2,044.98 um)
    * - core
-     - 3,027.36 x 1,999.62 um
+     - 2,959.20 x 1,954.26 um
 
 The pins sit on three edges, and the north edge has none.
 
@@ -102,22 +106,23 @@ The pins sit on three edges, and the north edge has none.
    * - west
      - Metal3
      - 132
-     - y 911.6 to 1,131.7
+     - y 888.9 to 1,109.0
      - ``pix_valid``, ``pix_ready``, ``pix_data``, ``pix_first``,
        ``pix_last``
    * - east
      - Metal3
      - 206
-     - y 849.5 to 1,193.9
+     - y 826.8 to 1,171.2
      - ``cost_*``
    * - south
      - Metal2
      - 45
-     - x 896.9 to 1,087.0
+     - x 862.8 to 1,052.9
      - ``clk``, ``rst_n``, ring, TAP and scan ports
 
 Edge pins are 0.6 um deep and 0.3 um wide on the routing tracks (pitch 4.32 um
-on the south edge). The abstract carries antenna areas for every pin.
+on the south edge). Spans give the centres of the first and last pin. The
+abstract carries antenna areas for every pin.
 
 Signals are routed on Metal1 to Metal5. The supply grid uses Metal5 straps over
 the macros, TopMetal1 and TopMetal2 across the whole block, and a TopMetal1 and
@@ -135,7 +140,10 @@ the south edge. Each tap is a VDD and a VSS landing side by side, 12 um wide and
 9.18 um deep on TopMetal2, at the die edge. The landings are the block's power
 pins, and the TopMetal2 trunks of the chip must land on all ten of them. Each
 landing sits on a 12 um TopMetal1 strap that runs the full height of the
-block, joined to it by 24 TopVia2 cuts.
+block, joined to it by 24 TopVia2 cuts. The taps sit at multiples of W/6 of
+the die width, so they moved with the outline of release 1.3: the chip's
+trunks must land at the positions below, not at those of release 1.2 (W/6 =
+511.28 um there).
 
 .. list-table::
    :header-rows: 1
@@ -148,37 +156,38 @@ block, joined to it by 24 TopVia2 cuts.
      - y (um)
    * - N1
      - north
-     - W/6 = 511.28
-     - 497.28 to 509.28
-     - 513.28 to 525.28
-     - 2,035.80 to 2,044.98
+     - W/6 = 499.92
+     - 485.92 to 497.92
+     - 501.92 to 513.92
+     - 1,990.44 to 1,999.62
    * - S1
      - south
-     - W/3 = 1,022.56
-     - 1,008.56 to 1,020.56
-     - 1,024.56 to 1,036.56
+     - W/3 = 999.84
+     - 985.84 to 997.84
+     - 1,001.84 to 1,013.84
      - 0 to 9.18
    * - N2
      - north
-     - W/2 = 1,533.84
-     - 1,519.84 to 1,531.84
-     - 1,535.84 to 1,547.84
-     - 2,035.80 to 2,044.98
+     - W/2 = 1,499.76
+     - 1,485.76 to 1,497.76
+     - 1,501.76 to 1,513.76
+     - 1,990.44 to 1,999.62
    * - S2
      - south
-     - 2W/3 = 2,045.12
-     - 2,031.12 to 2,043.12
-     - 2,047.12 to 2,059.12
+     - 2W/3 = 1,999.68
+     - 1,985.68 to 1,997.68
+     - 2,001.68 to 2,013.68
      - 0 to 9.18
    * - N3
      - north
-     - 5W/6 = 2,556.40
-     - 2,542.40 to 2,554.40
-     - 2,558.40 to 2,570.40
-     - 2,035.80 to 2,044.98
+     - 5W/6 = 2,499.60
+     - 2,485.60 to 2,497.60
+     - 2,501.60 to 2,513.60
+     - 1,990.44 to 1,999.62
 
 The current at each tap during a sustained rebuild, the larger of the two
-workloads, is as follows (run r18, tap current report).
+workloads, was as follows on release 1.2 (run r18, tap current report, taps at
+that outline's positions).
 
 .. list-table::
    :header-rows: 1

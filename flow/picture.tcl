@@ -77,6 +77,22 @@ if {$env(STAGE) eq "place"} {
         gui::add_ruler $gather_x $gather_y $channel_x $channel_y "scratch H$first, H$second"
     }
 
+    # ZONES
+    # A ruler above the die spans each zone, from the macros' edges.
+    set table_x1 $width
+    set table_x2 0.0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![regexp {^u_cost} [string map {\\ {}} [$inst getName]]]} continue
+        set table_x1 [expr {min($table_x1, [[$inst getBBox] xMin] / double($dbu))}]
+        set table_x2 [expr {max($table_x2, [[$inst getBBox] xMax] / double($dbu))}]
+    }
+    set hist_x2 [expr {[$hist_box(0) xMax] / double($dbu)}]
+    set core_x2 [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+    foreach {x1 x2 name} [list 0 $hist_x2 west $hist_x2 $table_x1 centre $table_x1 $table_x2 "table block" \
+            $table_x2 $core_x2 "east strip"] {
+        gui::add_ruler $x1 [expr {$height + 70}] $x2 [expr {$height + 70}] $name
+    }
+
     # PIN EDGES
     # Each edge's label points at the middle of its pins.
     set margin_x 380.0
