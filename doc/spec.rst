@@ -1180,6 +1180,19 @@ was not traced this way, and may have been one too. Our current density check st
 included. Their size follows the grid (at most 39.9% on r13) but no rule of
 ours bounds it.
 
+Pin segments. The worst Metal1 figure of release 1.2, 42.36% during the
+rebuild (run r18), is not a cell's own current. The cell is ``_124312_``, an
+``sg13g2_a21o_1`` at (958.08, 75.60) that draws 0.14 nA. The solver's graph
+has no rail piece across x 960.50 to 960.76 of that row. It takes the row's
+current there, 54.2 uA (67.8 uA at the density check's scale), through the
+cell's VSS pin leg of 0.16 um, 2.9 um west of the stack at 963.58 that carries
+it up. Our current density check moves a pin segment onto the rail only when
+one of its ends lies on the rail, and here neither does, so it judged the
+current against the leg's 0.16 mA. On the 0.44 um rail the same current is
+15.4% of the limit. The 39.9% of r13 was a rail piece of the cost pass, so the
+two figures measure different shapes, and the rise does not mean that more
+current flows. The check still judges such segments on their own width.
+
 Tap feed. The south taps each serve a quarter of the die and carry 29.0 to
 30.5 mA during a rebuild, the north ones 25.8 to 28.3 mA. With eight TopVia2
 cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a

@@ -46,3 +46,5 @@ Records
   before-and-after table against r14, and the earlier releases built again from their tags.
 - ``r19_signoff_alone.rst``: ``make signoff`` alone on the machine to its end on release 1.2, its
   time, and the synthesis count of the RTL commit.
+- ``r20_outline.rst``: the outline of release 1.3 solved at 62% and 3:2, the global-route overflow
+  at the histogram channel mouths and the 25 attempts on it, and the layout of that commit.

@@ -18,3 +18,4 @@ r16,2613d41 (flow of 5335527),COLUMNS 7 (RTL 2613d41),routed; sign-off slack onl
 r17,4cba6fe,COLUMNS 7 (RTL 2613d41),make signoff from a clean clone with --record,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,4263228 with macros (flow)
 r18,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),release: whole sign-off at the release bars,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
 r19,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),make signoff alone: whole sign-off with the extra DRC rules,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
+r20,3ff36ba,COLUMNS 7 (RTL 2613d41),routed and GDS; outline of release 1.3,+0.298,0,+0.086,1 track on 1 gcell edge (2 after repair; free tracks),0,2385016 (flow; cells at placement)
