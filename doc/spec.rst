@@ -1062,21 +1062,22 @@ Power
 Supply is 1.2 V on VDD and VSS. The chip's trunks land on five TopMetal2 taps
 per rail, each tap a VDD and a VSS landing side by side. These landings are
 the block's power pins and the sources for the drop analysis. They sit at
-multiples of W/6 = 511.28 um of the frozen die width (13 strap steps of
-39.33 um), so every landing meets the strap pattern at the same point.
+multiples of W/6 = 499.92 um of the die width (12 strap steps of 41.66 um),
+so every landing meets the strap pattern at the same point. Release 1.2 had
+them at multiples of 511.28 um (13 steps of 39.33 um).
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - taps at x (W = die width)
-     - at W = 3,067.68 um
+     - at W = 2,999.52 um
    * - north
      - W/6, W/2, 5W/6
-     - 511.3, 1,533.8, 2,556.4 um
+     - 499.9, 1,499.8, 2,499.6 um
    * - south
      - W/3, 2W/3
-     - 1,022.6, 2,045.1 um
+     - 999.8, 1,999.7 um
 
 Signals stay on Metal1 to Metal5. The grid is built as follows.
 
@@ -1096,7 +1097,7 @@ Signals stay on Metal1 to Metal5. The grid is built as follows.
    * - straps
      - TopMetal1
      - 4 um
-     - 78.66 um (VDD and VSS 39.33 um apart)
+     - 83.32 um (VDD and VSS 41.66 um apart)
      - a stack to every rail they cross (4 cuts on each of Via1 to Via4,
        4 TopVia1 cuts), none within 10 um of a histogram channel's mouth
    * - tap straps
@@ -1199,7 +1200,7 @@ cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
 4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.5 mA), and the same array joins
 the tap strap to every TopMetal2 strap it crosses. The nearest TopMetal2 strap
 of each net lies 41 or 79 um from the die edge, with the ring between.
-The tap straps are 12 um wide, which leaves 3.7 um to the straps beside them
+The tap straps are 12 um wide, which leaves 4.83 um to the straps beside them
 and matches the landing's six columns of cuts. TopMetal2 straps of 8 um halve
 the east-west resistance of the mesh (0.14 ohm per square against 0.27).
 The tap straps drop no stacks, so they block no Metal2 to Metal5 tracks.
