@@ -40,7 +40,15 @@ set first [expr {$half_pitch / 2 - $core_x}]
 set tm1_offset [on_grid [expr {$first - floor($first / $tm1_pitch) * $tm1_pitch}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch -offset $tm1_offset \
     -spacing [expr {$half_pitch - $tm1_width}] -extend_to_core_ring
-add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset [expr {$tm2_pitch / 4}] \
+# Wide TopMetal2 lines with a long parallel run need 5 um between them (rule TM2.bR), and the last strap
+# stood 4.56 um from the ring in run r21. The strap pattern is centred in the core, so that the first and
+# the last strap keep that space from the ring.
+set core_h [expr {[$core dy] / double($dbu)}]
+set tm2_step [expr {$tm2_pitch / 2}]
+set edge_clear [expr {$tm2_width / 2 + $tm2_ring_space - $ring_offset}]
+set spare [expr {fmod($core_h - 2 * $edge_clear, $tm2_step)}]
+set tm2_offset [on_grid [expr {$edge_clear + $spare / 2}]]
+add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch -offset $tm2_offset \
     -extend_to_core_ring
 
 # Supply taps: a VDD and a VSS TopMetal1 strap side by side under each landing, run out to the die edge.

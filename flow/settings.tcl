@@ -56,6 +56,7 @@ set tm1_pitch_target 80.0
 set stack_cuts 4                        ;# cuts across a strap in each via of a rail's stack
 set tm2_width 8.0
 set tm2_pitch 75.6
+set tm2_ring_space 5.0                   ;# rule TM2.bR beside the ring
 set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set tap_width 12.0                   ;# six columns of landing cuts
