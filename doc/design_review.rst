@@ -489,7 +489,9 @@ last changed this table; runs/ holds the layout figures.
      - Power and power grid rederived for the new outline from the solver's
        currents, with the drop against both 1.0% and 1.6%.
      - ``make grid-currents``, the drop of both workloads, run r21
-     - not yet run
+     - drop 0.92% at most (cost pass), within 1.0% and 1.6% on r21. Taps,
+       pitches and tap currents in the text follow r21; the rail and stack
+       figures are still those of r13
    * - O7
      - The macro clock lead was given only as a few hundred picoseconds.
      - minor

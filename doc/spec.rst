@@ -1194,10 +1194,11 @@ current against the leg's 0.16 mA. On the 0.44 um rail the same current is
 two figures measure different shapes, and the rise does not mean that more
 current flows. The check still judges such segments on their own width.
 
-Tap feed. The south taps each serve a quarter of the die and carry 29.0 to
-30.5 mA during a rebuild, the north ones 25.8 to 28.3 mA. With eight TopVia2
-cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now filled with a
-4 x 6 TopVia2 array (0.092 ohm, 2.8 mV at 30.5 mA), and the same array joins
+Tap feed. The south taps each serve a quarter of the die and carry 26.2 to
+28.3 mA during a rebuild of release 1.3 (run r21), the north ones 22.6 to
+26.9 mA (29.0 to 30.5 and 25.8 to 28.3 mA in release 1.1, r13). With eight
+TopVia2 cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now
+filled with a 4 x 6 TopVia2 array (0.092 ohm, 2.6 mV at 28.3 mA), and the same array joins
 the tap strap to every TopMetal2 strap it crosses. The nearest TopMetal2 strap
 of each net lies 41 or 79 um from the die edge, with the ring between.
 The tap straps are 12 um wide, which leaves 4.83 um to the straps beside them

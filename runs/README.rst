@@ -48,3 +48,5 @@ Records
   time, and the synthesis count of the RTL commit.
 - ``r20_outline.rst``: the outline of release 1.3 solved at 62% and 3:2, the global-route overflow
   at the histogram channel mouths and the 25 attempts on it, and the layout of that commit.
+- ``r21_outline_signoff.rst``: the whole sign-off of the r20 layout, its one DRC failure (TopMetal2
+  spacing to the ring) and the fix, flow against sign-off, and the before-and-after table against r18.

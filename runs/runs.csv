@@ -19,3 +19,4 @@ r17,4cba6fe,COLUMNS 7 (RTL 2613d41),make signoff from a clean clone with --recor
 r18,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),release: whole sign-off at the release bars,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
 r19,09e7f5a (layout of 4cba6fe),COLUMNS 7 (RTL 2613d41),make signoff alone: whole sign-off with the extra DRC rules,+0.350 (sign-off +0.349),0,+0.061 (sign-off +0.065),3 tracks on 3 gcell edges (free tracks),0,2463699 (sign-off)
 r20,3ff36ba,COLUMNS 7 (RTL 2613d41),routed and GDS; outline of release 1.3,+0.298,0,+0.086,1 track on 1 gcell edge (2 after repair; free tracks),0,2385016 (flow; cells at placement)
+r21,3ff36ba (layout of r20),COLUMNS 7 (RTL 2613d41),make signoff with --record: SIGNOFF FAIL on one DRC item (TM2.bR),+0.298 (sign-off +0.326),0,+0.086 (sign-off +0.085),1 track on 1 gcell edge (2 after repair; free tracks),0 (sign-off DRC 1),2477883 (sign-off)
