@@ -1199,8 +1199,10 @@ Tap feed. The south taps each serve a quarter of the die and carry 26.2 to
 26.9 mA (29.0 to 30.5 and 25.8 to 28.3 mA in release 1.1, r13). With eight
 TopVia2 cuts of 2.2 ohm the landing alone dropped 7 mV. The landing is now
 filled with a 4 x 6 TopVia2 array (0.092 ohm, 2.6 mV at 28.3 mA), and the same array joins
-the tap strap to every TopMetal2 strap it crosses. The nearest TopMetal2 strap
-of each net lies 41 or 79 um from the die edge, with the ring between.
+the tap strap to every TopMetal2 strap it crosses. The TopMetal2 straps are
+centred in the core, so that the end straps keep 5 um from the ring (rule
+TM2.bR, which r21 failed by 0.44 um). The nearest TopMetal2 strap of each net
+lies 36 or 74 um from the die edge, with the ring between.
 The tap straps are 12 um wide, which leaves 4.83 um to the straps beside them
 and matches the landing's six columns of cuts. TopMetal2 straps of 8 um halve
 the east-west resistance of the mesh (0.14 ohm per square against 0.27).
