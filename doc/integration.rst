@@ -451,13 +451,22 @@ BIST runs March C- on all 20 macros at once and needs ``clk`` running. To run
 it and read the result:
 
 1. Load instruction 1000 (MBIST_CTRL), shift a 1 into its data register and
-   pass Update-DR. The request is held until the core takes it.
+   pass Update-DR. The request is held until the core takes it. TCK must run
+   for one Run-Test/Idle cycle after Update-DR, because the request leaves
+   the TAP at the rising edge of that cycle.
 2. The core starts BIST once any pass, drain or rebuild in progress has ended.
-   The run takes about 5,400 ``clk`` cycles (42 us at 130 MHz) including its
-   setup and the 256-cycle clear that follows.
-3. Load instruction 1001 (MBIST_STATUS) and capture and shift out its 22 bits
-   until DONE is 1. The register captures zeros while DONE is 0.
-4. PASS is 1 when no macro failed. Each set FAIL bit names a failing macro.
+   The run takes 5,390 ``clk`` cycles from the core's acceptance of the
+   request to the end of the 256-cycle clear that follows it (41.5 us at
+   130 MHz).
+3. Capture MBIST_CTRL, shifting a 0 in, until it reads 0, which shows that the
+   core has taken the request. Until then MBIST_STATUS still shows the
+   previous run. A 1 shifted in here can raise a second request at
+   Update-DR.
+4. Load instruction 1001 (MBIST_STATUS) and capture and shift out its 22 bits
+   until DONE is 1. The register captures zeros while DONE is 0. If DONE is
+   still 0 5,390 ``clk`` cycles after MBIST_CTRL captured 0, a core reset has
+   lost the run, and the request must be made again.
+5. PASS is 1 when no macro failed. Each set FAIL bit names a failing macro.
 
 A core reset clears DONE and sets every FAIL bit, so a result captured in the
 two TCK periods after it reads a failure, never a false pass. BIST leaves the

@@ -231,9 +231,9 @@ R0 in entries 0 to 3, and every older entry e moves to e + 4. A beat with
 of a pass marks every entry invalid. The four new entries are always valid.
 
 - Histogram pair i of a beat is (bin of L_i, window entry D_i + 3 - i). An
-  invalid entry adds nothing. Each pair adds one to its lane's count, even
-  when the same bin repeats on consecutive pixels, and a count saturates at
-  65,535 in each of the four copies.
+  invalid entry adds nothing. Pair i adds one to the count of lane i (copy
+  ``u_hist[i]``), even when the same bin repeats on consecutive pixels, and a
+  count saturates at 65,535 in each of the four copies.
 - In a matching pass, pixel i has search start s = clamp(D_i - 32, 0, 192).
   Cost j of its beat k is for disparity d = s + 16k + j, with right bin at
   window entry d + 3 - i. It is the table's cost(bin of L_i, that bin), or
@@ -374,6 +374,8 @@ in every case.
      - 0
      - snapshot, length of the last rebuild in ``clk`` cycles
 
+Bits outside the listed fields read 0, and writes to them are ignored.
+
 Writing CONTROL with REQ = 1 requests a pass with the MODE and ACCUM written
 in the same write and the OFFSET and SHIFT already held. REQ reads 1 until
 the core acknowledges the request, and then returns to 0 by itself. While
@@ -400,8 +402,8 @@ acknowledge falls.
      - a clear is running, after a core reset or after BIST
    * - 3
      - TABLE_VALID
-     - the table holds a completed rebuild. It is 0 after a core reset and
-       from the start of a rebuild or a BIST run.
+     - the table holds a completed rebuild. It is 0 after a core reset, from
+       the second cycle of a rebuild and from the start of a BIST run.
    * - 4
      - REFUSED
      - the last pass request that the core acknowledged was a matching pass
@@ -426,7 +428,17 @@ request, and both are cleared by a core reset. Refused and aborted requests
 do not count in PASS_COUNT. STATUS (apart from REQ) and REBUILD_CYCLES are
 copied from the core in a continuous snapshot loop. Every read returns the
 last complete snapshot, and the two data bytes of a read always belong to the
-same snapshot.
+same snapshot. A snapshot completes every eight ``ring_clk`` periods and
+holds status that the core sampled in the first of the five periods before
+it, two to four ``clk`` periods after the loop's request (the fourth if the
+first stage of the core's synchronizer resolves late). Both edges of the
+core's acknowledge reach the ring side at least 15 ns before the
+``ring_clk`` edge that samples them, so no late resolution lengthens the
+loop. A read takes its value at the edge where B2 arrives, when that status
+is at most 13 ``ring_clk`` periods old, and at most 14 at the edge where the
+next node takes B2 from ``ring_out_data``. After a core reset, reads return
+status from before the reset until the first snapshot after the release,
+which completes within eight ``ring_clk`` periods of it.
 
 
 Test port

@@ -223,8 +223,8 @@ the release against ``clk`` and on how the synchronizers resolve. Without
 metastability, as in simulation, requests up to three periods after the
 release are aborted and those after four periods run. A pass request reaches
 the core one ``ring_clk`` edge after the edge that takes the last byte of the
-CONTROL write, and a BIST request one ``jtag_tck`` edge after the edge that
-leaves Update-DR.
+CONTROL write, and a BIST request at the first rising ``jtag_tck`` edge after
+the one that leaves Update-DR.
 
 On every accepted request the core copies the configuration, and it accepts
 only if the synchronized request is still high four ``clk`` cycles later. Else
